@@ -1,0 +1,91 @@
+Quail-ACQ design review
+=======================
+
+The implementation plan was reviewed once before design work, against the requirements alone, by
+reviewers who had no part in it. Each finding came with a failing case. The plan and this
+specification were corrected for each. The table records the findings, their fixes, and the test or
+run that covers each. A test named here that has not passed yet stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Port register, two wipeoff stages, two broadcast stages and four lane cycles put the last
+       accumulator write of a sample on edge 9, against a limit of 8.
+     - high
+     - The carrier phase and its table value are computed one sample ahead, so the wipeoff is one
+       stage. The count runs from the port register's capturing edge (edge 1) to the last
+       accumulator write (edge 8).
+     - The sample latency check (``make check-latency``), which follows a marked sample from the
+       port to the fourth accumulator write of lane 0 and of the last lane.
+   * - R2
+     - At fewer than 32 lanes the combine unit never writes the top rows of each 32-row group, yet
+       a drifted phase inside 0 to 63 read them, so unknown SRAM contents reached the FFT.
+     - high
+     - A phase outside 0 to ``2*LANES-1`` reads as zero. Lane rows, groups and the transform count
+       derive from ``LANES``.
+     - Bench run ``test=drift`` at 32 lanes, the dwell run at 24 lanes (``make bench-lanes24``),
+       and the gate-level runs, which start the SRAMs from random contents.
+   * - R3
+     - A sample-domain reset between the access and the request's fall made the sample side see a
+       new request, perform START again and send a second acknowledge, which the register side
+       took for the next access.
+     - high
+     - A register-side state machine raises the crossing request once per access and takes an
+       acknowledge only while its request is outstanding and after seeing it low. Both
+       synchronizers that could mistake a reset for an edge start high. An access in flight at a
+       sample-domain reset is acknowledged with read data 0.
+     - Bench runs ``test=reset_smp`` and ``test=reset_reg``, which reset each domain alone at many
+       offsets within an access and issue an access in the first cycle after the reset.
+   * - R4
+     - The H-tree drawn from the die centre crossed six banks, where met1 to met4 are blocked.
+     - high
+     - The clock pin is on the north edge above the B5/B6 channel and the trunk and branches run in
+       the channels. No clock cell is placed over a macro.
+     - The floorplan check (no cell over a macro or its halo) and the insertion and skew script
+       after the clock tree.
+   * - R5
+     - A start count that passed during arming matched again only after 2^32 samples, and at the
+       dwell's first sample the code delay line still held the previous dwell's chips.
+     - medium
+     - The start compare is a signed difference, and a start count not ahead when arming ends sets
+       ``late_start`` and returns to idle. The generators start ``LANES`` chips early and fill the
+       delay line for ``2*LANES`` samples.
+     - Bench runs ``test=start`` (1 behind, 100 ahead, 3,000 ahead) and ``test=b2b`` (two dwells
+       with different codes, compared with the model).
+   * - R6
+     - Asynchronously cleared port outputs changed inside the tracking bank's setup window when a
+       reset arrived with a handoff pending.
+     - medium
+     - ``trk_handoff``, ``trk_handoff_valid``, ``reg_ack`` and ``reg_rdata`` are cleared
+       synchronously.
+     - Bench runs ``test=reset_smp`` and ``test=reset_reg`` (outputs change only on clock edges) and
+       the four-state run.
+   * - R7
+     - The dump chain ended at the lane array's east end while the combine unit sat at its
+       south-west corner, 1.8 mm away.
+     - medium
+     - The combine unit sits at the south-east corner of the lane array, where both chain ends meet.
+     - The placed layout picture and the placed timing of the dump path at the slow corner.
+   * - R8
+     - Only part of each bank's port-1 address faced the central channel, and the macros' 0.04 ns
+       address-pin transition limit failed at the slow corner.
+     - medium
+     - The pin map is stated, the port-1 address bus runs in the channel east of each bank, and the
+       address and mask pins are held to the SDC's limit as listed macro pins.
+     - The placed address nets' lengths and the placed address path at the slow corner, and the
+       slew report.
+   * - R9
+     - The utilization estimate left out the well taps, and the flop-to-flop budget left out the
+       scan flop and the clock derates.
+     - medium
+     - The core is sized from measured areas at RTL freeze. The flop-to-flop budget is about 10 ns,
+       and every multiplier is checked against it at the first placement.
+     - The utilization figure of the floorplan check on the placed design, and the placed timing
+       of the dechirp multiply and the FFT butterfly.

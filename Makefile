@@ -3,8 +3,11 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place bench eqcheck early check-floorplan ci signoff clean
+.PHONY: all synth floorplan place bench eqcheck early check-floorplan ci signoff clean \
+	model-test function
 all: place
 
 # a stage is redone when the content of its inputs changes, not their dates:
@@ -20,6 +23,28 @@ FORCE:
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 
 include $(sort $(wildcard tools/*.mk))
+
+SIGNOFF_CONFIG := signoff/quail_acq.toml
+
+# reference model
+model-test:
+	python3 -m pytest -q model
+
+# bench, design rules and mutants under the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := model-test function ci-flow eqcheck-flow early check-floorplan check-floorplan-fails
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); else fail=$$((fail+1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,55 @@
+include = "signoff/quail_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/quail_acq.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/quail_acq.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quail_acq.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# memories
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[timing.macro_pin]]
+name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
+reason = "The SRAM views limit address and mask slew to 0.04 ns, below what any cell drives at ss. These pins are held to the 0.5 ns limit of the SDC, which is the limit of the other SRAM inputs."
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flops are swapped for scan flops and stitched into 16 chains after the floorplan. The RTL leaves scan_in unread and ties scan_out low."
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+modes = ["func"]
+reason = "The sample-domain reset is asserted asynchronously and released through its own two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "The register-domain reset is asserted asynchronously and released through its own two-flop synchronizer."
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "With scan_mode high the reset synchronizers are bypassed, so the tester drives every reset pin from the port while the chains shift."

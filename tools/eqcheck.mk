@@ -1,0 +1,40 @@
+EQCHECK_DIR := $(BUILD)/eqcheck
+NETLIST ?= $(BUILD)/synth/quail_acq.v
+EQCHECK_BUDGET ?= 1800
+EQCHECK_IGNORED := sky130_fd_sc_hd__tapvpwrvgnd_1 \
+	$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size)) \
+	$(foreach size,3 4 6 8 12,sky130_fd_sc_hd__decap_$(size))
+
+.PHONY: eqcheck reference
+
+# synth.mk is read after this file, so its variables serve in recipes alone
+$(EQCHECK_DIR)/reference.stamp: design.json $(RTL_FILES) $(BUILD)/synth/settings FORCE | sram-views
+	$(content_stamp)
+
+# the RTL as word-level cells, without the scan outputs that it ties low
+reference: $(EQCHECK_DIR)/reference.v
+$(EQCHECK_DIR)/reference.v: $(EQCHECK_DIR)/reference.stamp
+	@test -n "$(RTL_FILES)" || { echo "reference: design.json lists no RTL files"; exit 1; }
+	gatesyn ref --top $(SYNTH_TOP) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	  $(if $(LANES),-G LANES=$(LANES)) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/reference.findings -o $@ $(RTL_FILES) > $(EQCHECK_DIR)/reference.log 2>&1 \
+	  || { cat $(EQCHECK_DIR)/reference.log; exit 1; }
+
+# NETLIST=FILE proves another netlist, such as the flow's last one with scan stitched
+eqcheck: $(EQCHECK_DIR)/reference.v $(BUILD)/synth/quail_acq.v
+	python3 tools/eqcheck.py --top $(SYNTH_TOP) --reference $(EQCHECK_DIR)/reference.v --netlist $(NETLIST) \
+	  --stages $(SYNTH_DIR)/stages --work $(EQCHECK_DIR) \
+	  --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+	  --clock smp_clk --clock reg_clk --hold scan_en=0 --hold scan_mode=0 --remove-port scan_out \
+	  $(foreach cell,$(EQCHECK_IGNORED),--ignore-cell $(cell)) --budget $(EQCHECK_BUDGET)
+
+# continuous integration proves the last netlist of its flow, written from the placed database
+FLOW_DB ?= $(BUILD)/pnr/3_place.odb
+.PHONY: eqcheck-flow
+eqcheck-flow:
+	@test -f $(FLOW_DB) || { echo "eqcheck-flow: $(FLOW_DB) is missing"; exit 1; }
+	@mkdir -p $(EQCHECK_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DB) $(EQCHECK_DIR)/flow_netlist.v > $(EQCHECK_DIR)/write_netlist.tcl
+	laypnr -no_init -exit $(EQCHECK_DIR)/write_netlist.tcl > $(EQCHECK_DIR)/write_netlist.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/write_netlist.log; exit 1; }
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(EQCHECK_DIR)/flow_netlist.v

@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] scan_lib.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set size [expr { round($::env(TRACK_PORT_REGION) * $dbu) }]
+set x_step [$site getWidth]
+set y_step [$site getHeight]
+
+# tracking-port registers in a region at the north-east corner, within
+# reach of the east-edge pins and of the east end of the north edge
+set x0 [expr { [$core xMax] - ($size / $x_step) * $x_step }]
+set y0 [expr { [$core yMax] - ($size / $y_step) * $y_step }]
+set region [odb::dbRegion_create $block track_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $x0 $y0 [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region track_port]
+
+# pin registers: flops of the tracking port whose D comes from a trk_ input
+# within three cells, or whose Q reaches a trk_ output through buffers
+proc reaches_port_backward { pin depth } {
+  lassign [net_driver [$pin getNet]] kind driver
+  if { $kind == "port" } {
+    return [string match trk_* [$driver getName]]
+  }
+  if { $kind != "iterm" || $depth == 0 } {
+    return 0
+  }
+  set cell [$driver getInst]
+  if { [is_scan_flop $cell] } {
+    return 0
+  }
+  foreach input [input_iterms $cell] {
+    if { [reaches_port_backward $input [expr { $depth - 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reaches_port_forward { net depth } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if { [string match trk_* [$bterm getName]] } {
+      return 1
+    }
+  }
+  if { $depth == 0 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set cell [$iterm getInst]
+    if { [llength [input_iterms $cell]] == 1 && ![is_scan_flop $cell] } {
+      foreach output [$cell getITerms] {
+        if { [$output isOutputSignal] && [reaches_port_forward [$output getNet] [expr { $depth - 1 }]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set members 0
+foreach inst [scan_flops] {
+  if { ![string match "u_track_port*" [plain_name [$inst getName]]] } {
+    continue
+  }
+  set q [$inst findITerm Q]
+  if { [reaches_port_backward [$inst findITerm D] 3]
+       || ($q != "NULL" && [reaches_port_forward [$q getNet] 4]) } {
+    $group addInst $inst
+    incr members
+  }
+}
+if { $members == 0 } {
+  utl::error FLW 930 "no tracking-port register found for the north-east region"
+}
+utl::info FLW 931 "$members tracking-port registers in region track_port"

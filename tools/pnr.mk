@@ -1,0 +1,153 @@
+# place and route: the stock flow's stages, run by laypnr, each restarted
+# only when the content of its inputs or of its settings changes
+
+PNR := $(BUILD)/pnr
+PNR_ABS = $(abspath $(PNR))
+PNR_STAMPS := $(PNR)/stamps
+PNR_NETLIST ?= $(BUILD)/synth/quail_acq.v
+PNR_CONFIG := flow/config.mk
+PNR_SDC ?= constraints/quail_acq.sdc
+PNR_SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+PNR_SRAM_LIBS := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PNR_LAYPNR := /usr/local/bin/laypnr
+PYTHON_EXE ?= /opt/eda/bin/python3
+PNR_SYNC_MODULES := $(shell sed -n "s/^export SCAN_SYNC_MODULES = //p" flow/config.mk)
+
+PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) OPENROAD_EXE=$(PNR_LAYPNR) \
+	NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+	PNR_DIR=$(PNR_ABS) RESULTS_DIR=$(PNR_ABS) LOG_DIR=$(PNR_ABS)/logs \
+	REPORTS_DIR=$(PNR_ABS)/reports OBJECTS_DIR=$(PNR_ABS)/objects
+
+.PHONY: pnr-floorplan pnr-place pnr-timing ci-flow early check-floorplan check-floorplan-fails placed-image
+
+floorplan: $(PNR)/2_floorplan.odb
+place: $(PNR)/placed.def
+pnr-floorplan: floorplan
+pnr-place: place
+
+# run-time SRAM views without the 0.04 ns pin limit, which the SDC restates
+$(PNR)/lib/%.lib: $(PNR_SRAM_VIEWS)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# synchronizer instances, from the RTL's hierarchy: each instance is
+# elaborated as a module of its own, named MODULE$quail_acq.PATH
+$(PNR)/sync_instances.txt: $(PNR_STAMPS)/rtl.stamp
+	yosys -q -p "read_liberty -lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  $(addprefix $(PNR_SRAM_VIEWS)/,$(PNR_SRAM_LIBS)); \
+	  read_slang --keep-hierarchy --top quail_acq $(RTL_FILES); hierarchy -top quail_acq; \
+	  select -write $@.raw $(foreach m,$(PNR_SYNC_MODULES),$(m)\$$*)"
+	sed -n 's|^[a-z_]*\$$quail_acq\.\([^/]*\)/.*|\1|p' $@.raw | sort -u > $@
+	rm -f $@.raw
+	test -s $@
+
+$(PNR_STAMPS)/rtl.stamp: $(RTL_FILES) FORCE
+	$(content_stamp)
+
+pnr_empty :=
+pnr_space := $(pnr_empty) $(pnr_empty)
+
+# each stage's own settings, as written in the flow configuration
+define stage_settings
+$(PNR_STAMPS)/$(1).settings: $(PNR_CONFIG) FORCE
+	@mkdir -p $$(dir $$@)
+	@grep -E '^export ($(subst $(pnr_space),|,$(strip $(2)))) ' $(PNR_CONFIG) > $$@.new || true
+	@if cmp -s $$@ $$@.new; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# stage, previous stage, hook scripts, settings, flow steps
+define pnr_stage
+$(eval $(call stage_settings,$(1),$(4)))
+$(PNR_STAMPS)/$(1).stamp: $(2) $(3) $(PNR_STAMPS)/$(1).settings FORCE
+	$$(content_stamp)
+$(PNR)/$(1).odb: $(PNR_STAMPS)/$(1).stamp | $(patsubst $(PNR_STAMPS)/%.stamp,$(PNR)/%.odb,$(filter $(PNR_STAMPS)/%.stamp,$(2)))
+	$$(PNR_ORFS) $(5)
+endef
+
+$(eval $(call stage_settings,1_synth,DESIGN_NAME PLATFORM CORNERS SLOW_LIB_FILES ADDITIONAL_LEFS))
+$(PNR_STAMPS)/1_synth.stamp: $(PNR_NETLIST) $(PNR_SDC) $(addprefix $(PNR)/lib/,$(PNR_SRAM_LIBS)) $(PNR_STAMPS)/1_synth.settings FORCE
+	$(content_stamp)
+$(PNR)/1_synth.odb: $(PNR_STAMPS)/1_synth.stamp
+	@mkdir -p $(PNR)/logs
+	cp $(PNR_NETLIST) $(PNR)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR)/1_2_yosys.sdc
+	$(PNR_ORFS) do-1_synth
+$(eval $(call pnr_stage,2_1_floorplan,$(PNR_STAMPS)/1_synth.stamp,flow/scan_replace.tcl flow/scan_lib.tcl,\
+	DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_FLOORPLAN_TCL,do-2_1_floorplan))
+$(eval $(call pnr_stage,2_2_floorplan_macro,$(PNR_STAMPS)/2_1_floorplan.stamp,flow/macro_place.tcl flow/pins.tcl,\
+	MACRO_PLACE_HALO MACRO_CHANNEL BANK_CENTRAL_CHANNEL BANK_SOUTH_STRIP MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL,\
+	do-2_2_floorplan_macro))
+$(eval $(call pnr_stage,2_3_floorplan_tapcell,$(PNR_STAMPS)/2_2_floorplan_macro.stamp,flow/regions.tcl flow/tapcell.tcl,\
+	TRACK_PORT_REGION PRE_TAPCELL_TCL TAPCELL_TCL,do-2_3_floorplan_tapcell))
+$(eval $(call pnr_stage,2_floorplan,$(PNR_STAMPS)/2_3_floorplan_tapcell.stamp,flow/pdn.tcl,\
+	PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(PNR)/sync_instances.txt,\
+	flow/scan_stitch.tcl flow/scan_lib.tcl,SCAN_CHAINS SCAN_SYNC_MODULES POST_GLOBAL_PLACE_SKIP_IO_TCL,\
+	do-3_1_place_gp_skip_io do-3_2_place_iop))
+$(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
+	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
+$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/placement_padding.tcl,\
+	PRE_DETAIL_PLACE_TCL,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# the placed design as DEF and netlist, for sign-off's early checks, the
+# equivalence check and the pictures
+$(PNR)/placed.def $(PNR)/placed.v &: $(PNR)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(PNR)/placed.def $(PNR)/placed.v > $(PNR)/write_def.tcl
+	$(PNR_LAYPNR) -no_init -exit $(PNR)/write_def.tcl > $(PNR)/logs/write_def.log 2>&1 || \
+	  { tail -20 $(PNR)/logs/write_def.log; exit 1; }
+
+PNR_TIMING_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(addprefix $(PNR_ABS)/lib/,$(PNR_SRAM_LIBS))
+
+# placed timing at the slow corner
+pnr-timing: $(PNR)/reports/placed_timing.rpt
+$(PNR)/reports/placed_timing.rpt: $(PNR)/3_place.odb flow/placed_timing.tcl
+	TIMING_LIBS="$(PNR_TIMING_LIBS)" TIMING_DB=$< TIMING_SDC=$(PNR)/3_place.sdc \
+	  $(PNR_LAYPNR) -no_init -exit flow/placed_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -v '^read \|generated-by' $@.log > $@
+	@grep -E '^worst slack|^tns|utilization' $@
+
+# the flow through placement, held to its constraints, macro and supply rules
+ci-flow: synth $(PNR)/placed.def
+	CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(PNR)/3_place.odb CHECK_SDC=$(PNR_SDC) \
+	  $(PNR_LAYPNR) -no_init -exit flow/placed_checks.tcl > $(PNR)/logs/placed_checks.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^placed checks' $(PNR)/logs/placed_checks.log; \
+	  if grep -E 'unconstrained endpoints|not found|does nothing|no path can|matches nothing' $(PNR)/logs/placed_checks.log; then \
+	    echo "ci-flow: the constraints leave endpoints open or name what the design lacks"; exit 1; fi; \
+	  exit $$status
+
+# sign-off's constraint and tap checks on the placed design
+early: $(PNR)/placed.def
+	signoff run signoff/quail_acq.toml --early $(PNR)/placed.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# the placed design and the flow settings against the floorplan and scan rules
+PNR_CHECK = CHECK_CONFIG=$(1) CHECK_DB=$(2) CHECK_SYNC_INSTANCES=$(PNR)/sync_instances.txt \
+	$(PNR_LAYPNR) -no_init -exit checks/floorplan_check.tcl
+
+check-floorplan: $(PNR)/3_place.odb $(PNR)/sync_instances.txt
+	$(call PNR_CHECK,$(PNR_CONFIG),$<) > $(PNR)/logs/floorplan_check.log 2>&1; \
+	  status=$$?; grep -v '^read \|generated-by' $(PNR)/logs/floorplan_check.log; exit $$status
+
+# the same check on a copy broken in each rule must fail on each
+PNR_BAD_RULES := 'bank B5 is R0' 'lies over' 'trk_sample\[0\] is not on the east edge' \
+	'mixes clock domains' 'signal layers are met1 to met5'
+check-floorplan-fails: $(PNR)/3_place.odb $(PNR)/sync_instances.txt
+	CHECK_GOOD_DB=$< CHECK_BAD_DB=$(PNR)/floorplan_bad.odb \
+	  $(PNR_LAYPNR) -no_init -exit tests/cases/floorplan_bad.tcl > $(PNR)/logs/floorplan_bad.log 2>&1
+	if $(call PNR_CHECK,tests/cases/floorplan_bad_config.mk,$(PNR)/floorplan_bad.odb) \
+	  > $(PNR)/logs/floorplan_check_bad.log 2>&1; then \
+	  echo "check-floorplan passed a design that breaks its rules"; exit 1; fi
+	@for rule in $(PNR_BAD_RULES); do \
+	  grep -q "^FAIL: .*$$rule" $(PNR)/logs/floorplan_check_bad.log || { echo "check-floorplan missed: $$rule"; exit 1; }; \
+	done
+	@echo "check-floorplan failed the broken design on each rule"
+
+# picture of the placed design
+placed-image: $(PNR)/placed.png
+$(PNR)/placed.png: $(PNR)/placed.def flow/placed_image.py
+	IMAGE_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
+	  IMAGE_DEF=$(PNR)/placed.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/placed_image.py > $(PNR)/logs/placed_image.log 2>&1

@@ -582,3 +582,101 @@ def test_cases_check_catches_edited_case(tmp_path):
     path.write_text(path.read_text().replace('0', '1', 1))
     with pytest.raises(AssertionError):
         check_cases_match(tmp_path / 'one', tmp_path / 'two')
+
+
+# sample-by-sample reference
+
+def reference_dwell(cfg, samples, lanes):
+    """Steps the dwell one sample at a time from the register values, as the units do."""
+    c = model.config(cfg)
+    phases = 2 * lanes
+    length = c['BLOCK_LEN']
+    codes = {'a': model.primary_code('a', c['PRN_A']), 'b': model.primary_code('b', c['PRN_B'])}
+    secondary = {'a': c['SEC_A'], 'b': c['SEC_B']}
+
+    chip, sec_index = model.arm_target(c, lanes)
+    accumulator = 0
+    delay_line = {'a': [0] * phases, 'b': [0] * phases}
+    carrier = {b: [0, c['CARR_FREQ_' + b.upper()] << 24, model.signed(c['CARR_RATE_' + b.upper()], 24)] for b in 'ab'}
+    sums = [[[[0, 0] for _ in range(phases)] for _ in range(128)] for _ in range(2)]
+
+    first = c['START_COUNT'] - phases
+    for n in range(-phases, 128 * length):
+        for b in 'ab':
+            bit = codes[b][chip] ^ ((secondary[b] >> sec_index) & 1)
+            delay_line[b] = [bit] + delay_line[b][:-1]
+        accumulator += c['CODE_FREQ']
+        if accumulator >> 32:
+            accumulator &= 0xFFFFFFFF
+            chip += 1
+            if chip == model.CODE_LENGTH:
+                chip = 0
+                sec_index = (sec_index + 1) % 100
+        if n < 0:
+            continue
+
+        word = samples[first + phases + n]
+        for side, b in enumerate('ab'):
+            sample_i = model.signed(word >> (8 * side), 4)
+            sample_q = model.signed(word >> (8 * side + 4), 4)
+            phase, frequency, rate = carrier[b]
+            index = phase >> 50
+            cos_t, sin_t = int(model.CARRIER_COS[index]), int(model.CARRIER_SIN[index])
+            w_i = sample_i * cos_t + sample_q * sin_t
+            w_q = sample_q * cos_t - sample_i * sin_t
+            carrier[b] = [(phase + frequency) % (1 << 56), (frequency + rate) % (1 << 56), rate]
+            block = sums[side][n // length]
+            for q in range(phases):
+                sign = 1 - 2 * delay_line[b][q]
+                block[q][0] = model.signed(block[q][0] + w_i * sign, 24)
+                block[q][1] = model.signed(block[q][1] + w_q * sign, 24)
+
+    shift = c['COMBINE_SHIFT']
+    x = [[tuple(max(-128, min(127, (sums[0][k][q][part] + sums[1][k][q][part]) >> shift)) for part in (0, 1))
+          for q in range(phases)] for k in range(128)]
+    banks = model.bank_image(x, lanes)
+
+    best = []
+    total = 0
+    for h in range(3):
+        for p in range(phases):
+            spectrum = model.fft128(model.transform_input(banks, c, lanes, h, p))
+            for position, (f_i, f_q) in enumerate(spectrum):
+                a, b = abs(f_i), abs(f_q)
+                mag = max(a, b) + (min(a, b) >> 1)
+                total += mag
+                cell = (mag, h, p, model.bitrev7(position))
+                best = sorted(best + [cell], key=lambda v: (-v[0], v[1], v[2], v[3]))[:4]
+    return sums, x, best, total // (768 * lanes)
+
+
+def check_reference(cfg, samples, lanes, result):
+    sums, x, best, noise_floor = reference_dwell(cfg, samples, lanes)
+    assert np.array_equal(result['lane_sums'], np.array(sums))
+    assert np.array_equal(result['x'], np.array(x))
+    assert result['best'] == best
+    assert result['noise_floor'] == noise_floor
+
+
+def reference_case():
+    lanes = 24
+    cfg = {'START_COUNT': 300, 'BLOCK_LEN': 64, 'CODE_START': 10220, 'CODE_START_SEC': 99, 'COMBINE_SHIFT': 2,
+           'CODE_FREQ': 0x8123_4567, 'PRN_A': 0x0F0F, 'PRN_B': 0x3C3C, 'SEC_A': (1 << 100) - 3, 'SEC_B': 0x1234,
+           'CARR_FREQ_A': 0x0765_4321, 'CARR_RATE_A': 0x800000, 'CARR_FREQ_B': 0xF000_0001, 'CARR_RATE_B': 0x7FFFFF,
+           'DRIFT_STEP': [-700 & 0xFFFF, 0, 2000], 'CHIRP_RATE': [0x00FFFF, 0, 0xF00000]}
+    rng = np.random.default_rng(21)
+    samples = rng.integers(0, 1 << 16, size=300 + 128 * 64).tolist()
+    return cfg, samples, lanes
+
+
+def test_model_matches_sample_by_sample_reference():
+    cfg, samples, lanes = reference_case()
+    check_reference(cfg, samples, lanes, model.run_dwell(cfg, samples, lanes))
+
+
+def test_reference_check_catches_one_changed_sample():
+    cfg, samples, lanes = reference_case()
+    result = model.run_dwell(cfg, samples, lanes)
+    samples[300 + 777] ^= 0x0008
+    with pytest.raises(AssertionError):
+        check_reference(cfg, samples, lanes, result)

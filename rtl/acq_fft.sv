@@ -24,8 +24,8 @@ module acq_fft (
   output logic             fft_idle
 );
 
-  // A slot is {butterfly, 0} for the upper word and {butterfly, 1} for the
-  // lower word. Its position inserts that bit above the span's bits.
+  // slot {butterfly, 0} reads the upper word and {butterfly, 1} the lower one,
+  // at the position that has this bit inserted above the span bits
   function automatic logic [6:0] position(input logic [2:0] stage, input logic [6:0] slot);
     case (stage)
       3'd0: position = {slot[0], slot[6:1]};
@@ -78,8 +78,7 @@ module acq_fft (
   assign load_ready = !loaded[load_buffer];
 
   // load writes
-  // The load stream is registered once here because it arrives from the
-  // realignment hub on a long bus.
+  // registered once because the load stream comes from the hub on a long bus
   logic        fill_valid;
   logic        fill_buffer;
   logic [6:0]  fill_index;
@@ -138,8 +137,8 @@ module acq_fft (
           read_active <= 1'b0;
       end
 
-      // The next stage reads the cycle after the last write reaches the
-      // macro, which then returns the new word.
+      // the next stage reads from the cycle after the last write reaches the
+      // macro, which then returns the new word
       if (write_last) begin
         if (last_stage) begin
           busy <= 1'b0;
@@ -351,9 +350,9 @@ module acq_fft (
   end
 
   // twiddle products
-  // Two multipliers serve the butterfly over its two cycles: the real part
-  // (dI wI, dQ wQ) in the first and the imaginary part (dI wQ, dQ wI) in the
-  // second. Each is split at bit 8 of the twiddle and summed a cycle later.
+  // two multipliers take the real part (dI wI, dQ wQ) in the butterfly's
+  // first cycle and the imaginary part (dI wQ, dQ wI) in its second, each
+  // split at twiddle bit 8 and summed a cycle later to meet the clock
   logic [15:0]        factor_i;
   logic [15:0]        factor_q;
   logic signed [7:0]  factor_i_high;

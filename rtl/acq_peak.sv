@@ -63,10 +63,8 @@ module acq_peak #(
   end
 
   // best four cells
-  // An entry is replaced where the new cell ranks above it: a larger
-  // magnitude, or an equal one with a smaller cell. The entries stay sorted,
-  // so the ranks form a thermometer code and the list shifts down from the
-  // first of them.
+  // the list is kept sorted, and the entries that the new cell outranks
+  // shift down by one from the first of them
   logic [3:0] entry_full;
   logic [3:0] ranks_above;
 
@@ -199,8 +197,8 @@ module acq_peak #(
   end
 
   // results
-  // A zero noise floor needs no special case: every trial subtraction then
-  // succeeds and the quotient saturates the metric at 255.
+  // a zero noise floor needs no case of its own, since every trial
+  // subtraction then succeeds and the metric saturates at 255
   logic [7:0]  metric_value;
   logic [15:0] phase_difference;
   logic [14:0] code_phase;

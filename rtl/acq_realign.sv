@@ -57,8 +57,8 @@ module acq_realign #(
   end
 
   // bank address and select
-  // This path runs from the registers above to the macro pins in one cycle,
-  // because the macros register their own inputs. Keep it free of extra logic.
+  // a single-cycle path from the registers above to the macro pins, which
+  // register it themselves; keep further logic off it
   logic [12:0] offset_phase;
   logic        in_window;
 
@@ -101,8 +101,8 @@ module acq_realign #(
           if (block == 7'd127)
             state <= STATE_DRAIN;
         end
-        // The next load_ready is sampled only after the fft has taken
-        // load_last, so that it already counts this buffer as full.
+        // load_ready is sampled again only after load_last has left, because
+        // the fft counts the buffer as full once it has taken that word
         STATE_DRAIN: begin
           if (load_last) begin
             if (last_transform) begin
@@ -266,8 +266,8 @@ module acq_realign #(
   logic signed [9:0] chirp_cos;
   logic signed [9:0] chirp_sin;
 
-  // The macro drives dout1 after the falling edge, so only the column
-  // mux may sit between the bank outputs and this register.
+  // dout1 settles after the falling edge, and only the column mux may sit
+  // between the banks and this register
   always_ff @(posedge clk) begin
     word <= column_word[read_index[1:0]];
     word_index <= read_index;

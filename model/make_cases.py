@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases to tests/cases/: python3 model/make_cases.py [output directory]"""
+"""Writes the testbench cases to tests/cases/: python3 model/make_cases.py [output directory]
+
+With --internals DIR it also writes each case's intermediate values to DIR (build/ is the place):
+NAME.lanes.hex has the lane sums of each block in dump-chain order ({I[23:0], Q[23:0]}, lane 0
+first, pairs (2l, a), (2l, b), (2l+1, a), (2l+1, b)), NAME.banks.hex the bank image (bank 0 row 0
+first, x for rows never written), NAME.fft_in.hex and NAME.fft_out.hex the words of every
+transform in search order, the output in position order.
+"""
 
 import importlib.util
 import sys
@@ -22,6 +29,7 @@ _spec.loader.exec_module(synthesis)
 BLOCK_LEN = 64
 RECORD = model.BLOCKS * BLOCK_LEN
 OUTPUT = HERE.parent / 'tests' / 'cases'
+INTERNALS = None
 
 
 def random_word(rng, bits):
@@ -115,7 +123,30 @@ def write_case(name, cfg, lanes, samples, start_at=0, planted=None, notes=(), se
             result['noise_floor'], result['metric'], result['handoff']))
         lines.append('best four: %s' % '; '.join('(%d, %d, %d) %d' % (h, p, b, m) for m, h, p, b in result['best']))
     (OUTPUT / (name + '.txt')).write_text('\n'.join(lines) + '\n')
+    if INTERNALS is not None and not result['late']:
+        write_internals(name, c, lanes, result)
     return result
+
+
+def write_internals(name, cfg, lanes, result):
+    sums = result['lane_sums']
+    chain = []
+    for k in range(model.BLOCKS):
+        for lane in range(lanes):
+            for q, side in ((2 * lane, 0), (2 * lane, 1), (2 * lane + 1, 0), (2 * lane + 1, 1)):
+                i, q_part = (int(v) & 0xFFFFFF for v in sums[side, k, q])
+                chain.append(i << 24 | q_part)
+    (INTERNALS / (name + '.lanes.hex')).write_text(hex_lines(chain, 12))
+
+    rows = [word for bank in result['banks'] for word in bank]
+    (INTERNALS / (name + '.banks.hex')).write_text(
+        ''.join('xxxxxxxx\n' if w is None else '%08x\n' % w for w in rows))
+
+    y_i, y_q = model.transform_inputs(result['x'], cfg, lanes)
+    f_i, f_q = model.fft128_array(y_i, y_q)
+    for suffix, (part_i, part_q) in (('fft_in', (y_i, y_q)), ('fft_out', (f_i, f_q))):
+        words = ((part_i.ravel() & 0xFFFF) << 16 | (part_q.ravel() & 0xFFFF)).tolist()
+        (INTERNALS / ('%s.%s.hex' % (name, suffix))).write_text(hex_lines(words, 8))
 
 
 def planted_notes(phase, bin_, hypothesis, amplitude, cfg, lanes):
@@ -144,9 +175,15 @@ def planted_case(name, cfg, lanes, seed, phase, bin_, hypothesis, amplitude, sta
 
 
 def main():
-    global OUTPUT
-    if len(sys.argv) > 1:
-        OUTPUT = Path(sys.argv[1])
+    global OUTPUT, INTERNALS
+    arguments = sys.argv[1:]
+    if '--internals' in arguments:
+        at = arguments.index('--internals')
+        INTERNALS = Path(arguments[at + 1])
+        INTERNALS.mkdir(parents=True, exist_ok=True)
+        del arguments[at:at + 2]
+    if arguments:
+        OUTPUT = Path(arguments[0])
     OUTPUT.mkdir(parents=True, exist_ok=True)
 
     # normal dwell, found where drift and chirp are both non-zero

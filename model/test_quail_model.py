@@ -24,8 +24,8 @@ def load(name, path):
 
 synthesis = load('e5_signal', HERE / 'signal.py')
 
-# Every check below is a function that raises AssertionError. Each test_X runs it on the model,
-# and each test_X_catches_Y runs it once on a deliberately broken input, which it must reject.
+# every check below raises AssertionError on a mismatch. test_X runs it on the model, and
+# test_X_catches_Y runs it once on a deliberately broken input, which it must reject.
 
 
 # m-sequences
@@ -82,7 +82,7 @@ def check_replica_wrap(cfg, lanes, secondary_at_wrap):
     code_b = model.primary_code('b', c['PRN_B'])
     sec_a = model.secondary_bits(c['SEC_A'])
     sec_b = model.secondary_bits(c['SEC_B'])
-    # the arm target is chip 0 here, so the code wraps two code periods after the fill starts
+    # the arm target is chip 0 here, so the code wraps 20460 samples into the fill
     for m in range(4):
         chip = m // 2
         assert ra[model.PHASE_MODULUS + m] == code_a[chip] ^ sec_a[secondary_at_wrap]

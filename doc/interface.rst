@@ -106,7 +106,8 @@ Registers are 32 bits at word-aligned byte addresses. Unmapped addresses read as
 writes. Unused bits read as 0. Configuration registers (RW below) can be written only in the idle
 phase. A write to one of them in any other phase is acknowledged, changes nothing, and sets the
 sticky status bit ``write_locked``. Result registers are cleared when a search starts and hold
-its results afterwards.
+its results afterwards. A dwell that ends late or is aborted before its search leaves them as they
+were. Clamping applies to the field after the unused bits are dropped.
 
 =======  ==============  ======  =============  ==============================================
 address  name            access  reset          content

@@ -62,8 +62,9 @@ Arm and fill
 Let ``S`` be the programmed start chip (CODE_START, 0 to 10,229), ``s`` the programmed secondary
 chip (0 to 99) and ``C`` the programmed start count (START_COUNT). The arm target is chip
 ``t = S - LANES`` with secondary index ``s``. Where ``S < LANES`` the target is ``t = S - LANES +
-10230`` with secondary index ``(s + 99) mod 100``. Arming loads both generators at chip 0 and
-steps them ``t`` chips, one chip a clock cycle, with the code NCO accumulator at 0.
+10230`` with secondary index ``(s + 99) mod 100``. Arming loads both generators at chip 0 with the
+target's secondary index and steps them ``t`` chips, one chip a clock cycle, with the code NCO
+accumulator at 0. Stepping from chip 0 to ``t`` never wraps, so the secondary index does not move.
 
 The fill starts on the sample whose port count equals ``F = C - 2*LANES`` (32-bit arithmetic). When
 arming ends, the engine compares ``F`` with the port count ``N`` that the next accepted sample will
@@ -71,7 +72,7 @@ get. If the signed 32-bit difference ``F - N`` is negative, the late-start statu
 the engine returns to idle. Otherwise it waits for sample ``F``.
 
 Arming takes at most ``t + 8`` cycles from the START write. A start count at least ``2*LANES +
-(t + 8)/4 + 2`` samples ahead of the sample count at the START write is therefore never late, and a
+ceil((t + 8)/4) + 2`` samples ahead of the sample count at the START write is therefore never late, and a
 start count fewer than ``2*LANES`` samples ahead is always late. Between the two, the outcome
 depends on sample arrival during arming.
 
@@ -233,7 +234,7 @@ FFT
 
 The transform is a radix-2 decimation-in-frequency FFT of 128 points, in place, with a scaling of
 one half at every stage. The twiddle factor is ``W(m) = (round(16384 cos(2 pi m / 128)), -round(16384
-sin(2 pi m / 128)))`` for ``m`` = 0 to 63. For stage ``s`` = 0 to 6 the span is ``g = 64 >> s``,
+sin(2 pi m / 128)))`` for ``m`` = 0 to 63, rounded half away from zero. For stage ``s`` = 0 to 6 the span is ``g = 64 >> s``,
 and every position ``i`` with ``(i mod 2g) < g`` forms a butterfly with ``i + g``, using ``j = i mod
 2g``::
 
@@ -263,7 +264,8 @@ For every bin ``X = (I, Q)`` the magnitude estimate is::
 
 A cell is (hypothesis, phase, bin). The peak unit keeps the best four cells by magnitude. A larger
 magnitude ranks first; equal magnitudes rank by the smaller cell, comparing hypothesis, then phase,
-then bin. The list is emptied when each search starts. An empty entry ranks below every cell and reads as
+then bin number (``bitrev7`` of the position, not the order of arrival). The list is emptied
+when each search starts. An empty entry ranks below every cell and reads as
 zero.
 
 The noise floor is the mean magnitude over every cell of the search::

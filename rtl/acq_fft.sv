@@ -408,6 +408,7 @@ module acq_fft (
   assign bin_i = write_word[31:16];
   assign bin_q = write_word[15:0];
 
-  assign fft_idle = !loading && (loaded == 2'b00) && !fill_valid && !busy;
+  // a transform holds its buffer loaded until its last bin has left
+  assign fft_idle = !loading && (loaded == 2'b00);
 
 endmodule

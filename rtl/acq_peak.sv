@@ -136,7 +136,7 @@ module acq_peak #(
             state <= STATE_DRAIN;
         end
         STATE_DRAIN: begin
-          if (!bin_valid && !absolute_valid && !magnitude_valid)
+          if (!absolute_valid && !magnitude_valid)
             state <= STATE_FLOOR;
         end
         STATE_FLOOR: begin

@@ -127,12 +127,12 @@ set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # crossings
-# the register-port request and the register-domain reset enter the sample domain through two-flop synchronizers,
-# and the address and data they qualify are held while the request is high, so one sample period bounds every path
+# the register-port request and the register side's alive flag enter the sample domain through two-flop
+# synchronizers, and the address, data and write flag are held while the request is high, so one sample period bounds every path
 set_max_delay $smp_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks smp_clk]
 # the clocks are asynchronous, so no hold relation exists between them
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks smp_clk]
-# the acknowledge and the sample-domain reset return through two-flop synchronizers,
+# the acknowledge and the sample side's alive flag return through two-flop synchronizers,
 # and the read data are held while the acknowledge is high, so one register period bounds every path
 set_max_delay $reg_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks reg_clk]
 # the clocks are asynchronous, so no hold relation exists between them

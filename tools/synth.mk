@@ -43,3 +43,14 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_DIR)/inputs.stamp
 
 synth-counts: $(SYNTH_DIR)/$(SYNTH_TOP).v
 	@cat $(SYNTH_DIR)/reports/unit_cells.txt
+
+# slow-corner timing of the netlist with ideal clocks and no wires, before any layout
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(macro).lef)
+.PHONY: synth-timing
+synth-timing: $(SYNTH_DIR)/$(SYNTH_TOP).v
+	TIMING_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" TIMING_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" TIMING_NETLIST=$(SYNTH_DIR)/$(SYNTH_TOP).v TIMING_TOP=$(SYNTH_TOP) \
+	TIMING_SDC=$(SYNTH_SDC) TIMING_REPORTS=$(SYNTH_DIR)/reports \
+	laypnr -no_init -exit tools/synth_timing.tcl > $(SYNTH_DIR)/timing.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/timing.log; exit 1; }
+	@cat $(SYNTH_DIR)/reports/timing_summary.txt

@@ -267,8 +267,6 @@ module acq_fft (
   // twiddle table
   logic [5:0]  twiddle_index;
   logic [31:0] twiddle_entry;
-  logic [15:0] twiddle_i;
-  logic [15:0] twiddle_q;
 
   assign twiddle_index = data_slot[6:1] << stage;
 
@@ -342,17 +340,11 @@ module acq_fft (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (data_slot[0]) begin
-      twiddle_i <= twiddle_entry[31:16];
-      twiddle_q <= twiddle_entry[15:0];
-    end
-  end
-
   // twiddle products
   // two multipliers take the real part (dI wI, dQ wQ) in the butterfly's
-  // first cycle and the imaginary part (dI wQ, dQ wI) in its second, each
-  // split at twiddle bit 8 and summed a cycle later to meet the clock
+  // first cycle and the imaginary part (dI wQ, dQ wI) in its second. each is
+  // split at twiddle bit 8 and summed a cycle later, and the factors swap in
+  // their registers to keep a mux off the product path
   logic [15:0]        factor_i;
   logic [15:0]        factor_q;
   logic signed [7:0]  factor_i_high;
@@ -364,8 +356,16 @@ module acq_fft (
   logic signed [22:0] partial_q_high;
   logic signed [25:0] partial_q_low;
 
-  assign factor_i = multiply_slot[0] ? twiddle_q : twiddle_i;
-  assign factor_q = multiply_slot[0] ? twiddle_i : twiddle_q;
+  always_ff @(posedge clk) begin
+    if (data_slot[0]) begin
+      factor_i <= twiddle_entry[31:16];
+      factor_q <= twiddle_entry[15:0];
+    end else begin
+      factor_i <= factor_q;
+      factor_q <= factor_i;
+    end
+  end
+
   assign factor_i_high = factor_i[15:8];
   assign factor_i_low = {1'b0, factor_i[7:0]};
   assign factor_q_high = factor_q[15:8];

@@ -22,8 +22,8 @@ export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_
 	$(PNR_DIR)/lib/$(FFT_BUFFER)_TT_1p8V_25C.lib
 
 # floorplan
-export DIE_AREA = 0 0 3385.48 2266.72
-export CORE_AREA = 10.12 10.88 3375.36 2255.84
+export DIE_AREA = 0 0 3445.40 2303.84
+export CORE_AREA = 10.12 10.88 3435.28 2292.96
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export IO_PLACER_H = met3
@@ -42,6 +42,7 @@ export TRACK_PORT_REGION = 180
 
 # taps and grid
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/blockages.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # scan

@@ -83,3 +83,49 @@ if { $members == 0 } {
   utl::error FLW 930 "no tracking-port register found for the north-east region"
 }
 utl::info FLW 931 "$members tracking-port registers in region track_port"
+
+# the realignment unit between the bank rows
+proc bank_rows { } {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == "sky130_sram_2kbyte_1rw1r_32x512_8" } {
+      set box [$inst getBBox]
+      dict lappend rows [$inst getOrient] $box
+    }
+  }
+  return $rows
+}
+
+proc unit_region { name units x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set unit [lindex [split [plain_name [$inst getName]] .] 0]
+    if { $unit in $units } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if { $members == 0 } {
+    utl::error FLW 932 "no cell of $units for region $name"
+  }
+  utl::info FLW 933 "$members cells of $units in region $name"
+}
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo_y [expr { round($halo_y * $dbu) }]
+set rows [bank_rows]
+set row_a_top [tcl::mathfunc::max {*}[lmap box [dict get $rows R0] { $box yMax }]]
+set row_b_bottom [tcl::mathfunc::min {*}[lmap box [dict get $rows MX] { $box yMin }]]
+set banks_west [tcl::mathfunc::min {*}[lmap box [dict get $rows R0] { $box xMin }]]
+set banks_east [tcl::mathfunc::max {*}[lmap box [dict get $rows R0] { $box xMax }]]
+set snap [expr { $y_step }]
+
+# realignment unit in the central channel, at the centroid of the read pins
+set y0 [expr { (($row_a_top + $halo_y - [$core yMin] + $snap - 1) / $snap) * $snap + [$core yMin] }]
+set y1 [expr { (($row_b_bottom - $halo_y - [$core yMin]) / $snap) * $snap + [$core yMin] }]
+unit_region realign u_realign $banks_west $y0 $banks_east $y1

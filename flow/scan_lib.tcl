@@ -1,6 +1,6 @@
 proc scan_master_for { master } {
   set name [$master getName]
-  if { ![regexp {^(sky130_fd_sc_hd__)(df[a-z]+)_([0-9]+)$} $name -> prefix base size] } {
+  if { ![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+)_([0-9]+)$} $name -> prefix base size] } {
     return ""
   }
   set db [ord::get_db]

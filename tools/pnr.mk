@@ -78,8 +78,8 @@ $(eval $(call pnr_stage,2_1_floorplan,$(PNR_STAMPS)/1_synth.stamp,flow/scan_repl
 $(eval $(call pnr_stage,2_2_floorplan_macro,$(PNR_STAMPS)/2_1_floorplan.stamp,flow/macro_place.tcl flow/pins.tcl,\
 	MACRO_PLACE_HALO MACRO_CHANNEL BANK_CENTRAL_CHANNEL BANK_SOUTH_STRIP MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL,\
 	do-2_2_floorplan_macro))
-$(eval $(call pnr_stage,2_3_floorplan_tapcell,$(PNR_STAMPS)/2_2_floorplan_macro.stamp,flow/regions.tcl flow/tapcell.tcl,\
-	TRACK_PORT_REGION PRE_TAPCELL_TCL TAPCELL_TCL,do-2_3_floorplan_tapcell))
+$(eval $(call pnr_stage,2_3_floorplan_tapcell,$(PNR_STAMPS)/2_2_floorplan_macro.stamp,flow/regions.tcl flow/tapcell.tcl flow/blockages.tcl,\
+	TRACK_PORT_REGION PRE_TAPCELL_TCL TAPCELL_TCL POST_TAPCELL_TCL,do-2_3_floorplan_tapcell))
 $(eval $(call pnr_stage,2_floorplan,$(PNR_STAMPS)/2_3_floorplan_tapcell.stamp,flow/pdn.tcl,\
 	PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(PNR)/sync_instances.txt,\

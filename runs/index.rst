@@ -8,3 +8,7 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    :header: "run", "commit", "stage reached", "WNS (ns)", "TNS (ns)", "hold WNS (ns)", "overflow", "DRC", "area (um2)", "record"
    :widths: 12, 8, 12, 8, 8, 8, 8, 6, 10, 20
 
+   "place-first", "93bf5db", "detailed placement", "+0.486", "0", "+0.396", "0.10 (placement)", "n/a", "3,463,419", ":doc:`place_first`"
+   "place-channels", "8e074e0", "detailed placement", "+0.889", "0", "+0.370", "0.10 (placement)", "n/a", "3,460,340", ":doc:`place_channels`"
+   "place-regions", "8e074e0", "detailed placement", "-2.293", "-67.06", "+0.450", "0.10 (placement)", "n/a", "3,498,848", ":doc:`place_regions`"
+   "place-realign", "8e074e0", "detailed placement", "+0.414", "0", "+0.377", "0.10 (placement)", "n/a", "3,461,177", ":doc:`place_regions`"

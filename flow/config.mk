@@ -57,3 +57,5 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/placement_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl

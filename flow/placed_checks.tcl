@@ -54,6 +54,11 @@ if { [llength $macros] == 0 } {
   fail "no macro found"
 }
 
+# legal placement of every cell
+if { [catch { check_placement -verbose } result] } {
+  fail "placement is not legal: $result"
+}
+
 # supplies: every supply pin on a net, and each supply net one connected grid
 set open_pins 0
 foreach inst [$block getInsts] {

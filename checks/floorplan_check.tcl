@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100.0 * $area / $core_area }]
 set aspect [expr { [um [$die dx]] / [um [$die dy]] }]
-puts [format "utilization %.1f%% of a %.0f x %.0f um core, outline %.2f:1, %d cells" \
+puts [format "utilization %.1f%% of a %.0f x %.0f um core, outline %.2f:1, %d instances" \
   $utilization [um [$core dx]] [um [$core dy]] $aspect $cells]
 if { $utilization < 42.0 || $utilization > 47.0 } {
   fail [format "utilization %.1f%% is outside 42 to 47%%" $utilization]
@@ -79,6 +79,13 @@ foreach inst $macros {
     if { [um [$box xMax]] > ($die_x0 + $die_x1) / 2 || [um [$box yMin]] < ($die_y0 + $die_y1) / 2 } {
       fail "FFT buffer $index is not in the north-west quarter"
     }
+  }
+}
+foreach inst $macros {
+  set top [um [[$inst getBBox] yMax]]
+  set above [expr { $top - 6.9 * floor($top / 6.9) }]
+  if { $above < 0.6 || $above > 1.5 } {
+    fail [format "[plain [$inst getName]] has its top edge %.2f um above the 6.9 um pattern, not 0.6 to 1.5" $above]
   }
 }
 if { [dict size $banks] != 8 || [llength $macros] != 10 } {

@@ -38,4 +38,8 @@ foreach iterm [$scan_in_15 getITerms] {
   }
 }
 
+# a core a fifth taller than the design needs
+set core [$block getCoreArea]
+$block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] [expr { [$core yMin] + [$core dy] * 6 / 5 }]]
+
 write_db $::env(CHECK_BAD_DB)

@@ -33,7 +33,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=dwell"]
+    "plusargs": [
+      "+test=dwell",
+      "+test=workload",
+      "+test=reset_smp +seed=3",
+      "+test=reset_reg +seed=7",
+      "+test=backpressure",
+      "+test=strobe",
+      "+test=start",
+      "+test=b2b",
+      "+test=drift",
+      "+test=regs +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/quail_model.py",

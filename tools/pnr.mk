@@ -19,7 +19,7 @@ PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PNR_DIR=$(PNR_ABS) RESULTS_DIR=$(PNR_ABS) LOG_DIR=$(PNR_ABS)/logs \
 	REPORTS_DIR=$(PNR_ABS)/reports OBJECTS_DIR=$(PNR_ABS)/objects
 
-.PHONY: pnr-floorplan pnr-place pnr-timing ci-flow early check-floorplan check-floorplan-fails placed-image
+.PHONY: pnr-floorplan pnr-place pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
 
 floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/placed.def
@@ -116,6 +116,20 @@ ci-flow: synth $(PNR)/placed.def
 	  if grep -E 'unconstrained endpoints|not found|does nothing|no path can|matches nothing' $(PNR)/logs/placed_checks.log; then \
 	    echo "ci-flow: the constraints leave endpoints open or name what the design lacks"; exit 1; fi; \
 	  exit $$status
+
+# the same checks on a broken copy and a broken SDC must fail on each
+PNR_CI_BAD_RULES := 'unconstrained endpoints' 'not found' 'overlap' 'off the manufacturing grid' \
+	'supply pins are unconnected'
+ci-flow-fails: $(PNR)/3_place.odb
+	CHECK_GOOD_DB=$< CHECK_BAD_DB=$(PNR)/placed_bad.odb \
+	  $(PNR_LAYPNR) -no_init -exit tests/cases/placed_checks_bad.tcl > $(PNR)/logs/placed_bad.log 2>&1
+	if CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(PNR)/placed_bad.odb CHECK_SDC=tests/cases/placed_checks_bad.sdc \
+	  $(PNR_LAYPNR) -no_init -exit flow/placed_checks.tcl > $(PNR)/logs/placed_checks_bad.log 2>&1; then \
+	  echo "the placed checks passed a broken design"; exit 1; fi
+	@for rule in $(PNR_CI_BAD_RULES); do \
+	  grep -q "$$rule" $(PNR)/logs/placed_checks_bad.log || { echo "the placed checks missed: $$rule"; exit 1; }; \
+	done
+	@echo "the placed checks failed the broken design on each rule"
 
 # sign-off's constraint and tap checks on the placed design
 early: $(PNR)/placed.def

@@ -70,3 +70,23 @@ the bank decode in the wrapper, to a bank's port-1 chip select in one cycle::
 The slack is from placement parasitics with ideal clocks, and the SRAM arcs are the typical view
 with the SDC's 10% derate, so these figures are estimates. The placement estimate also lets wires
 cross the macros, which global routing will not.
+
+Checks on this placement
+------------------------
+
+The CI checks passed on it: no unconstrained endpoint or unmatched constraint, ten legal macros,
+legal placement and both supply nets one connected grid (``ci-flow``), and the floorplan and
+scan rules (``check-floorplan``)::
+
+    utilization 44.3% of a 3425 x 2282 um core, outline 1.50:1, 116754 instances
+    chain 0: 1024 flops on smp_clk
+    chain 15: 89 flops on reg_clk
+    scan_en: 15466 enable pins, 47 loads on the widest net
+    track_port region reaches 201 um to the east pins and 201 um to the north-edge span
+
+The chains end on none of the six synchronizer first stages. The early sign-off run on the placed
+DEF gave ``SIGNOFF PARTIAL`` with lock, exceptions, constrained, sdc and placement passed. Its
+tap check took 370 s of the 490 s on a loaded machine.
+
+The placed design has 50,752 standard cells (15,456 scan flops, 17,166 buffers and inverters,
+10 clock gates) and 66,002 taps on a 3,445.4 x 2,303.8 um die.

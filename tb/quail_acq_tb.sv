@@ -654,7 +654,7 @@ module quail_acq_tb;
     stream_on = 1'b1;
   endtask
 
-  // polls STATUS deadline a word is offered or the engine goes idle
+  // polls STATUS until a word is offered or the engine goes idle
   task automatic dwell_watch(output bit offered);
     logic [31:0] status;
     longint asked;
@@ -1104,7 +1104,7 @@ module quail_acq_tb;
     stream_end = sample_total;
     stream_on = 1'b1;
 
-    // results of the first dwell stay deadline the second search starts
+    // results of the first dwell stay until the second search starts
     while (port_count < record_start + 200)
       @(negedge smp_clk);
     expect_phase(PHASE_RECORD, "second dwell");

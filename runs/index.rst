@@ -12,3 +12,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "place-channels", "8e074e0", "detailed placement", "+0.889", "0", "+0.370", "0.10 (placement)", "n/a", "3,460,340", ":doc:`place_channels`"
    "place-regions", "8e074e0", "detailed placement", "-2.293", "-67.06", "+0.450", "0.10 (placement)", "n/a", "3,498,848", ":doc:`place_regions`"
    "place-realign", "8e074e0", "detailed placement", "+0.414", "0", "+0.377", "0.10 (placement)", "n/a", "3,461,177", ":doc:`place_regions`"
+   "place-lane-region", "0d90d44", "detailed placement", "-0.446", "-7.43", "+0.413", "0.10 (placement)", "n/a", "3,460,892", ":doc:`place_regions`"

@@ -71,6 +71,21 @@ The slack is from placement parasitics with ideal clocks, and the SRAM arcs are 
 with the SDC's 10% derate, so these figures are estimates. The placement estimate also lets wires
 cross the macros, which global routing will not.
 
+Lane array region
+-----------------
+
+A third inclusive region held ``u_lane_array`` (21,808 cells) at the north, east of the FFT
+buffers and above the row B write channel. The placer had already put the array there, and the
+region only packed it tighter::
+
+    worst slack max -0.446
+    tns max -7.430
+    u_lane_array.g_lane[20].u_lane.ring_q[0][12]$_DFFE_PP_/DE (sky130_fd_sc_hd__sedfxtp_1)   11.26   11.71   -0.45 (VIOLATED)
+
+The failing endpoints are the enable pins of one lane's accumulator ring, whose enable net is
+buffered out to all its flops, and in the packed array those buffers sat further from the loads. The region was dropped, and the rerun without it gave the same +0.414 ns and the
+same picture, byte for byte.
+
 Checks on this placement
 ------------------------
 

@@ -105,3 +105,34 @@ tap check took 370 s of the 490 s on a loaded machine.
 
 The placed design has 50,752 standard cells (15,456 scan flops, 17,166 buffers and inverters,
 10 clock gates) and 66,002 taps on a 3,445.4 x 2,303.8 um die.
+
+Port-1 address nets and a first global route
+--------------------------------------------
+
+The design review asked for the length of every port-1 address net once placed. The nets to
+``addr1`` and ``csb1`` of each bank, by half perimeter of their pins, and the worst setup slack
+at those pins:
+
+.. csv-table::
+   :header: "bank", "longest net (um)", "worst slack (ns)"
+   :widths: 10, 12, 12
+
+   "B0", "422", "+0.83"
+   "B1", "419", "+1.96"
+   "B2", "799", "+2.71"
+   "B3", "625", "+2.21"
+   "B4", "686", "+0.41"
+   "B5", "476", "+1.99"
+   "B6", "512", "+2.80"
+   "B7", "493", "+2.15"
+
+A global route of this placement on met1 to met4, before the clock tree and with the stock
+adjustment of 0.2, left two gcell edges over capacity by one track each, both in the east strip
+beside B7::
+
+    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+    met2           1095367        145956           13.32%             0 /  1 /  2
+    [INFO GRT-9011] Tightest area (3049.8, 1076.4) (3077.4, 1104.0) um: 94% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+This route was a probe outside the flow. The tree, the routing adjustments and detailed routing
+were not run.

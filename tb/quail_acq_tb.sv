@@ -137,7 +137,7 @@ module quail_acq_tb;
   end
 
   // watchdog
-  longint watchdog_cycles = 2_500_000;
+  longint watchdog_cycles = 1_500_000;
 
   always @(posedge smp_clk)
     if (smp_cycles > watchdog_cycles) begin

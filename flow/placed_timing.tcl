@@ -13,3 +13,6 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
+puts "max slew violations [sta::max_slew_violation_count]"
+puts "max capacitance violations [sta::max_capacitance_violation_count]"
+puts "max fanout violations [sta::max_fanout_violation_count]"

@@ -116,16 +116,13 @@ proc unit_region { name units x0 y0 x1 y1 } {
   utl::info FLW 933 "$members cells of $units in region $name"
 }
 
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo_y [expr { round($halo_y * $dbu) }]
 set rows [bank_rows]
 set row_a_top [tcl::mathfunc::max {*}[lmap box [dict get $rows R0] { $box yMax }]]
 set row_b_bottom [tcl::mathfunc::min {*}[lmap box [dict get $rows MX] { $box yMin }]]
 set banks_west [tcl::mathfunc::min {*}[lmap box [dict get $rows R0] { $box xMin }]]
 set banks_east [tcl::mathfunc::max {*}[lmap box [dict get $rows R0] { $box xMax }]]
-set snap [expr { $y_step }]
 
-# realignment unit in the central channel, at the centroid of the read pins
-set y0 [expr { (($row_a_top + $halo_y - [$core yMin] + $snap - 1) / $snap) * $snap + [$core yMin] }]
-set y1 [expr { (($row_b_bottom - $halo_y - [$core yMin]) / $snap) * $snap + [$core yMin] }]
-unit_region realign u_realign $banks_west $y0 $banks_east $y1
+# realignment unit in the central channel, at the centroid of the read
+# pins; the region reaches over the halos, which hold no rows, so that
+# buffers placed at the pins join it before legalization
+unit_region realign u_realign $banks_west $row_a_top $banks_east $row_b_bottom

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] scan_lib.tcl]
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # split a set of {x y inst} points into count parts of equal size,
 # cutting the longer side of the bounding box each time
@@ -23,7 +22,7 @@ proc bisect { points count } {
     [bisect [lrange $sorted $cut end] [expr { $count - $low_count }]]
 }
 
-# rows of 4 cell rows, run alternately east and west
+# strips of four cell rows, run alternately east and west
 proc serpentine { points strip } {
   set order {}
   set strips [dict create]

@@ -87,7 +87,7 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 	do-3_1_place_gp_skip_io do-3_2_place_iop))
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
-$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/placement_padding.tcl,\
+$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/before_legalize.tcl,\
 	PRE_DETAIL_PLACE_TCL,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # the placed design as DEF and netlist, for sign-off's early checks, the
@@ -106,7 +106,7 @@ $(PNR)/reports/placed_timing.rpt: $(PNR)/3_place.odb flow/placed_timing.tcl
 	TIMING_LIBS="$(PNR_TIMING_LIBS)" TIMING_DB=$< TIMING_SDC=$(PNR)/3_place.sdc \
 	  $(PNR_LAYPNR) -no_init -exit flow/placed_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^read \|generated-by' $@.log > $@
-	@grep -E '^worst slack|^tns|utilization' $@
+	@grep -E '^worst slack|^tns|utilization|violations' $@
 
 # the flow through placement, held to its constraints, macro and supply rules
 ci-flow: synth $(PNR)/placed.def

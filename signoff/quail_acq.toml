@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flops are swapped for scan flops and stitched into 16 chains after the floorplan. The RTL leaves scan_in unread and ties scan_out low."
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "Register addresses are byte addresses of 32-bit registers, so the register port ignores bits 1:0 (Quail-ACQ interface, Ports)."
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -53,3 +59,25 @@ scheme = "other"
 from = ["smp_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "With scan_mode high the reset synchronizers are bypassed, so the tester drives every reset pin from the port while the chains shift."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_request", "u_reg_port.register_alive"]
+reason = "The crossing request and the alive flag of the register side enter the sample domain through two-flop synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_ack", "u_reg_port.smp_alive"]
+reason = "The acknowledge and the alive flag of the sample side return to the register domain through two-flop synchronizers."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+to = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "Write flag, address and data stay still while the crossing request is high, and the sample side captures them on the rise of its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "Read data stay still while the acknowledge is high, and the register side takes them once its synchronized acknowledge is seen."

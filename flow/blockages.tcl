@@ -1,9 +1,8 @@
 # soft blockages over the channels between side-by-side macros: the placer
 # otherwise fills them, and global routing overflows at their mouths
 set block [ord::get_db_block]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set dbu [$block getDbUnitsPerMicron]
-set halo_x [expr { round($halo_x * $dbu) }]
+set halo_x [expr { round($::env(MACRO_HALO) * $dbu) }]
 set widest [expr { round(2 * $::env(MACRO_CHANNEL) * $dbu) }]
 
 set macros {}

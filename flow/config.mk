@@ -31,7 +31,8 @@ export IO_PLACER_V = met2
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # macros
-export MACRO_PLACE_HALO = 10 10
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_CHANNEL = 60
 export BANK_CENTRAL_CHANNEL = 300
 export BANK_SOUTH_STRIP = 190

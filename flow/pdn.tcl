@@ -18,7 +18,7 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # SRAM rings: their met4 sides are strapped from the met5 straps above
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo $::env(MACRO_HALO)
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
-  -orient {R0 MX MY R180} -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
+  -orient {R0 MX MY R180} -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}

@@ -122,7 +122,5 @@ set row_b_bottom [tcl::mathfunc::min {*}[lmap box [dict get $rows MX] { $box yMi
 set banks_west [tcl::mathfunc::min {*}[lmap box [dict get $rows R0] { $box xMin }]]
 set banks_east [tcl::mathfunc::max {*}[lmap box [dict get $rows R0] { $box xMax }]]
 
-# realignment unit in the central channel, at the centroid of the read
-# pins; the region reaches over the halos, which hold no rows, so that
-# buffers placed at the pins join it before legalization
+# realignment unit in the central channel, at the centroid of the read pins
 unit_region realign u_realign $banks_west $row_a_top $banks_east $row_b_bottom

@@ -1,4 +1,3 @@
 # rows are cut around every macro by its halo, so no cell lands over one
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $halo_x -halo_width_y $halo_y
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

@@ -101,9 +101,8 @@ if { [dict size $banks] != 8 || [llength $macros] != 10 } {
 }
 
 # keep-outs: no cell over a macro or its halo
-lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
-set halo_x [expr { round($halo_x * $dbu) }]
-set halo_y [expr { round($halo_y * $dbu) }]
+set halo_x [expr { round([dict get $settings MACRO_HALO] * $dbu) }]
+set halo_y $halo_x
 set intruders 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] == "BLOCK" || ![$inst isPlaced] } {

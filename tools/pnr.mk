@@ -76,10 +76,10 @@ $(PNR)/1_synth.odb: $(PNR_STAMPS)/1_synth.stamp
 $(eval $(call pnr_stage,2_1_floorplan,$(PNR_STAMPS)/1_synth.stamp,flow/scan_replace.tcl flow/scan_lib.tcl,\
 	DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_FLOORPLAN_TCL,do-2_1_floorplan))
 $(eval $(call pnr_stage,2_2_floorplan_macro,$(PNR_STAMPS)/2_1_floorplan.stamp,flow/macro_place.tcl flow/pins.tcl,\
-	MACRO_PLACE_HALO MACRO_CHANNEL BANK_CENTRAL_CHANNEL BANK_SOUTH_STRIP MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL,\
+	MACRO_HALO MACRO_PLACE_HALO MACRO_CHANNEL BANK_CENTRAL_CHANNEL BANK_SOUTH_STRIP MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL,\
 	do-2_2_floorplan_macro))
 $(eval $(call pnr_stage,2_3_floorplan_tapcell,$(PNR_STAMPS)/2_2_floorplan_macro.stamp,flow/regions.tcl flow/tapcell.tcl flow/blockages.tcl,\
-	TRACK_PORT_REGION PRE_TAPCELL_TCL TAPCELL_TCL POST_TAPCELL_TCL,do-2_3_floorplan_tapcell))
+	MACRO_HALO TRACK_PORT_REGION PRE_TAPCELL_TCL TAPCELL_TCL POST_TAPCELL_TCL,do-2_3_floorplan_tapcell))
 $(eval $(call pnr_stage,2_floorplan,$(PNR_STAMPS)/2_3_floorplan_tapcell.stamp,flow/pdn.tcl,\
 	PDN_TCL,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(PNR)/sync_instances.txt,\
@@ -88,7 +88,7 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
 $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/before_legalize.tcl,\
-	PRE_DETAIL_PLACE_TCL,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+	MACRO_HALO PRE_DETAIL_PLACE_TCL,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # the placed design as DEF and netlist, for sign-off's early checks, the
 # equivalence check and the pictures

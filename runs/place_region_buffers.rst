@@ -22,18 +22,31 @@ to that region's group (commit c7fa9ba)::
     max slew violations 33
     max capacitance violations 69
 
+Buffers that repair put right at a read pin still stood outside the region box, since the pins
+lie inside the bank's outline (``dout1`` at y = 614.57 um under a top edge at 615.10 um), and
+were still pushed into the channels.
+
+Widening the region itself over the halos and the pins took those in as well, but it changed the
+area that global placement spread the unit over, and slack fell to +0.046 ns on the load path to
+the FFT buffers. The region was left as it was, and only the adoption reaches one halo beyond it
+(commit e0f9693)::
+
+    [INFO FLW-0950] 818 added cells joined the regions they stand in
+    worst slack max 0.607
+    max slew violations 23
+    max capacitance violations 1
+
 .. csv-table::
-   :header: "", "buffers pushed out", "buffers join the region"
-   :widths: 30, 15, 15
+   :header: "", "buffers pushed out", "adopted in the region", "region over the halos", "adopted within a halo"
+   :widths: 24, 12, 12, 12, 12
 
-   "setup WNS at ss (ns)", "+0.414", "+0.596"
-   "TNS at ss (ns)", "0", "0"
-   "slew violations", "263", "33"
-   "capacitance violations", "257", "69"
-   "design area (um2)", "3,461,177", "3,459,665"
+   "setup WNS at ss (ns)", "+0.414", "+0.596", "+0.046", "+0.607"
+   "TNS at ss (ns)", "0", "0", "0", "0"
+   "slew violations", "263", "33", "15", "23"
+   "capacitance violations", "257", "69", "3", "1"
+   "design area (um2)", "3,461,177", "3,459,665", "3,460,156", "3,459,665"
 
-The slews left are at most 0.23 ns over the 0.5 ns limit, on repair buffers in the realignment
-unit. All 69 capacitance violations are on the banks' ``dout1`` pins, whose Liberty limit of
-0.03 pF the placed nets exceed by up to 0.04 pF, so the first buffer must stand closer to the
-pin. Both are left to the repairs after the clock tree, which were not run here. The same hook runs before the tree and before global routing,
-where the tree's buffers need the same treatment.
+The slews left are small overshoots of the 0.5 ns limit on repair buffers in the realignment
+unit, and are left to the repairs after the clock tree, which were not run here. The same hook
+runs before the tree and before global routing, where the tree's buffers need the same
+treatment.

@@ -127,12 +127,14 @@ at those pins:
    "B7", "493", "+2.15"
 
 A global route of this placement on met1 to met4, before the clock tree and with the stock
-adjustment of 0.2, left two gcell edges over capacity by one track each, both in the east strip
-beside B7::
+adjustment of 0.2, left two gcell edges over capacity on met2, both in the east strip beside B7,
+where the tightest gcells near (3,050, 1,076) um were 94% full::
 
-    [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    met1           1254091        106595            8.50%             0 /  0 /  0
     met2           1095367        145956           13.32%             0 /  1 /  2
-    [INFO GRT-9011] Tightest area (3049.8, 1076.4) (3077.4, 1104.0) um: 94% of what detailed routing can fill; 0.0% of the die is above 100%.
+    met3            719051        129593           18.02%             0 /  0 /  0
+    met4            496872         23317            4.69%             0 /  0 /  0
 
 This route was a probe outside the flow. The tree, the routing adjustments and detailed routing
 were not run.

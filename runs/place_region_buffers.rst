@@ -50,3 +50,21 @@ The slews left are small overshoots of the 0.5 ns limit on repair buffers in the
 unit, and are left to the repairs after the clock tree, which were not run here. The same hook
 runs before the tree and before global routing, where the tree's buffers need the same
 treatment.
+
+Worst endpoints of this placement
+---------------------------------
+
+No path fails at the slow corner. The worst endpoint of each unit among the 40 worst:
+
+.. csv-table::
+   :header: "unit", "endpoint", "setup slack (ns)"
+   :widths: 12, 30, 10
+
+   "u_realign", "chirp phase accumulator, bit 23", "+0.61"
+   "bank B4", "port-1 chip select from the realignment address", "+0.62"
+   "u_control", "dwell phase register", "+0.68"
+   "u_fft", "butterfly sum word, bit 30", "+0.80"
+   "u_wipeoff", "carrier phase accumulator of sideband 1, bit 55", "+0.90"
+   "u_peak", "magnitude sum, bit 31", "+1.00"
+
+The lane array, the tracking port and the register-clock domain have more than 1 ns in hand.

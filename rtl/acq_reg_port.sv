@@ -20,6 +20,8 @@ module acq_reg_port (
 
   // register side
   logic        request_pin;
+  logic        request_delayed;
+  logic [2:0]  register_count;
   logic        register_alive;
   logic        cross_request;
   logic        held_write;
@@ -32,7 +34,6 @@ module acq_reg_port (
   // sample side
   logic        request_synced;
   logic        request_previous;
-  logic        register_alive_synced;
   logic        request_rise;
   logic        cross_ack;
   logic [31:0] held_rdata;
@@ -61,27 +62,34 @@ module acq_reg_port (
     .q    (request_synced)
   );
 
-  acq_sync u_reg_alive_sync (
-    .clk  (smp_clk),
-    .rst_n(smp_rst_n),
-    .d    (register_alive),
-    .q    (register_alive_synced)
-  );
-
-  // request pin and alive flag
+  // The request is taken a cycle after the pin register, so that a sample-side reset
+  // asserted before the CPU raised it has reached smp_alive_synced even when its
+  // synchronizer resolves late.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request_pin <= 1'b0;
-      register_alive <= 1'b0;
+      request_delayed <= 1'b0;
     end else begin
       request_pin <= reg_req;
-      register_alive <= 1'b1;
+      request_delayed <= request_pin;
     end
   end
 
-  // A new crossing request needs the acknowledge seen low, which also covers the
-  // acknowledge synchronizer coming out of reset high.
-  assign request_start = request_pin & !cross_request & !reg_ack & !ack_synced & smp_alive_synced;
+  // Hold requests off for six cycles after a register-side reset. A request that the
+  // sample side caught just before the reset can still raise its acknowledge for a
+  // few sample cycles, and that pulse must not meet a new request.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      register_count <= '0;
+      register_alive <= 1'b0;
+    end else if (!register_alive) begin
+      register_count <= register_count + 3'd1;
+      register_alive <= register_count == 3'd5;
+    end
+  end
+
+  // a new crossing request also needs the acknowledge seen low
+  assign request_start = request_delayed & !cross_request & !reg_ack & !ack_synced & smp_alive_synced & register_alive;
 
   // address, data and write flag held for the crossing
   always_ff @(posedge reg_clk) begin
@@ -132,7 +140,7 @@ module acq_reg_port (
 
   // The request synchronizer resets high, so a request raised before a sample-side
   // reset ended is never taken for a new one.
-  assign request_rise = request_synced & !request_previous & register_alive_synced;
+  assign request_rise = request_synced & !request_previous;
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin

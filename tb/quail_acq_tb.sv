@@ -782,24 +782,31 @@ module quail_acq_tb;
     reset_both();
     read_id();
 
-    // dwell aborted in the record phase, strobes during the reset refused
-    dwell_begin("dwell");
-    while (port_count < record_start + 600)
+    // dwell aborted by a reset in the record and in the search, strobes during the reset refused
+    for (int abort_phase = PHASE_RECORD; abort_phase <= PHASE_SEARCH; abort_phase++) begin
+      dwell_begin("dwell");
+      if (abort_phase == PHASE_RECORD) begin
+        while (port_count < record_start + 600)
+          @(negedge smp_clk);
+      end else begin
+        wait_phase(PHASE_SEARCH, 60000, "dwell before the reset");
+        repeat (20000) @(negedge smp_clk);
+      end
+      expect_phase(abort_phase, "before the reset");
+      stream_on = 1'b0;
+      stream_raw = 1'b1;
       @(negedge smp_clk);
-    expect_phase(PHASE_RECORD, "before the reset");
-    stream_on = 1'b0;
-    stream_raw = 1'b1;
-    @(negedge smp_clk);
-    #(smp_period * 0.21);
-    smp_rst_n = 1'b0;
-    repeat (20) @(negedge smp_clk);
-    stream_raw = 1'b0;
-    #(smp_period * 0.33);
-    smp_rst_n = 1'b1;
-    port_count = 0;
-    since_accept = 1000;
-    repeat (8) @(negedge smp_clk);
-    check_reset_values("after a sample-domain reset in the record phase");
+      #(smp_period * 0.21);
+      smp_rst_n = 1'b0;
+      repeat (20) @(negedge smp_clk);
+      stream_raw = 1'b0;
+      #(smp_period * 0.33);
+      smp_rst_n = 1'b1;
+      port_count = 0;
+      since_accept = 1000;
+      repeat (8) @(negedge smp_clk);
+      check_reset_values($sformatf("after a sample-domain reset in phase %0d", abort_phase));
+    end
     stream_zero = 1'b1;
     stream_to(5);
     stream_zero = 1'b0;
@@ -1224,6 +1231,16 @@ module quail_acq_tb;
     reg_check(ADDR_STATUS, 32'(1) << STATUS_LATE_START, "late START");
     reg_write32(ADDR_STATUS, 32'(1) << STATUS_LATE_START);
     reg_check(ADDR_STATUS, 32'h0, "W1C of late_start");
+
+    // the fill's first sample passes while the engine is still arming
+    config_write(ADDR_CODE_START, 32'd10229);
+    config_write(ADDR_START_COUNT, 32'(port_count + 2 * lanes + 100));
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    stream_to(port_count + 3000);
+    wait_phase(PHASE_IDLE, 2000, "START passed during arming");
+    reg_check(ADDR_STATUS, 32'(1) << STATUS_LATE_START, "fill sample passed during arming");
+    config_write(ADDR_CODE_START, 32'(2 * lanes));
+    config_write(ADDR_START_COUNT, 32'(port_count - 1));
     reg_write32(ADDR_CONTROL, CONTROL_START);
     wait_phase(PHASE_IDLE, 2000, "second late START");
     config_write(ADDR_START_COUNT, 32'(port_count + 2 * lanes + 40));

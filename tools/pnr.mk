@@ -19,12 +19,10 @@ PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PNR_DIR=$(PNR_ABS) RESULTS_DIR=$(PNR_ABS) LOG_DIR=$(PNR_ABS)/logs \
 	REPORTS_DIR=$(PNR_ABS)/reports OBJECTS_DIR=$(PNR_ABS)/objects
 
-.PHONY: pnr-floorplan pnr-place pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
+.PHONY: pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
 
 floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/placed.def
-pnr-floorplan: floorplan
-pnr-place: place
 
 # run-time SRAM views without the 0.04 ns pin limit, which the SDC restates
 $(PNR)/lib/%.lib: $(PNR_SRAM_VIEWS)/%.lib

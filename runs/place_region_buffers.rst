@@ -68,3 +68,33 @@ No path fails at the slow corner. The worst endpoint of each unit among the 40 w
    "u_peak", "magnitude sum, bit 31", "+1.00"
 
 The lane array, the tracking port and the register-clock domain have more than 1 ns in hand.
+
+Unit positions
+--------------
+
+With the next netlist (15,457 registers) the same flow gave +0.471 ns, 8 slew and no
+capacitance violations, and the early sign-off run passed again. The units' cells have these
+centroids, against the plan's floorplan:
+
+.. csv-table::
+   :header: "unit", "cells", "centroid (um)", "plan"
+   :widths: 14, 8, 14, 30
+
+   "u_lane_array", "21,399", "2,222, 1,822", "north, between the FFT buffers and the east strip"
+   "u_combine", "1,021", "2,601, 1,411", "south-east corner of the lane array, above row B"
+   "u_realign", "2,085", "1,938, 810", "central channel (region)"
+   "u_fft", "2,760", "1,251, 1,753", "north-west, below the FFT buffers"
+   "u_peak", "1,573", "2,710, 1,623", "north-west"
+   "u_track_port", "274", "3,234, 1,822", "north-east (region for the port registers)"
+   "u_wipeoff", "1,892", "3,086, 1,208", "north-east"
+   "u_code", "793", "3,043, 1,337", "north-east"
+   "u_control", "449", "3,048, 1,429", "north"
+   "u_reg_file", "1,307", "3,079, 1,158", "south strip"
+   "u_reg_port", "887", "3,033, 1,089", "south strip"
+
+The combine unit sits where both ends of the dump chain meet, as the review asked (R7), and
+its endpoints have 1.09 ns of slack. The placer put the peak unit beside the lane array rather
+than at the north-west, and the wipeoff, code, sequencer and register units in the east strip.
+Regions that forced the plan's positions cost slack (see the regions record), so these were
+left to the placer. No cell lies over a macro or its halo (R4), and the utilization is 44.3%
+placed (R9).

@@ -109,8 +109,9 @@ module acq_lane_array #(
     logic       capture;
     logic       pair_continue;
 
-    // pair schedule (2l,a), (2l,b), (2l+1,a), (2l+1,b), decoded into registers because each
-    // control drives up to 1,536 lane flops
+    // pair schedule (2l,a), (2l,b), (2l+1,a), (2l+1,b)
+    // The pair controls come straight from registers because each one drives up to 1,536 lane
+    // flops.
     assign pair_continue = sample_group_record | (|pair_step);
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -56,8 +56,8 @@ module acq_track_port (
   end
 
   // handoff word
-  // trk_handoff_ready arrives late from the tracking bank, so it meets only the last gate before
-  // the valid flop.
+  // trk_handoff_ready arrives late from the tracking bank and is kept to the last gate before the
+  // valid flop.
   assign handoff_hold = trk_handoff_valid & !handoff_load & !handoff_withdraw;
 
   always_ff @(posedge clk) begin

@@ -15,7 +15,7 @@ module acq_wipeoff (
   output logic [7:0]  wipe_b_q
 );
 
-  // {cos, sin} of index i, round(7 cos(2 pi i / 64)) and round(7 sin(2 pi i / 64))
+  // carrier table, {cos, sin}
   function automatic logic [7:0] carrier_table(input logic [5:0] index);
     case (index)
       6'd0: carrier_table = {4'sd7, 4'sd0};

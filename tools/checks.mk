@@ -1,0 +1,48 @@
+# the project's own checks, run in Poppy
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CHECK_MACROS := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['macros']))" 2>/dev/null)
+CHECK_SRAM_MODELS := $(foreach macro,$(CHECK_MACROS),$(BUILD)/sim/models/$(macro).v)
+CHECK_POPPY := poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	-v $(CHECK_CELLS)/primitives.v -v $(CHECK_CELLS)/sky130_fd_sc_hd.v $(CHECK_SRAM_MODELS)
+
+.PHONY: check-scan check-scan-fails check-latency check-latency-fails
+
+# scan flush: shift mode through every chain of a netlist with scan stitched
+SCAN_NETLIST ?= $(BUILD)/pnr/placed.v
+SCAN_CHAIN_FILE ?= $(BUILD)/pnr/scan_chains.txt
+
+# netlist, chain file, work folder, log
+define scan_flush
+mkdir -p $(3) && python3 checks/scan_chains.py taps --chains $(2) --out $(3)/scan_taps.svh && { \
+  start=$$(date +%s); \
+  $(CHECK_POPPY) --top scan_flush_tb --cache $(3)/cache +incdir+$(3) $(1) checks/scan_flush_tb.sv \
+    +chains=$(2) > $(4) 2>&1; status=$$?; \
+  test $$status -eq 0 || grep -m 5 -i 'error' $(4); \
+  grep -E '^chain |^scan flush' $(4); echo "scan flush took $$(( $$(date +%s) - start )) s"; \
+  grep -q '^scan flush: .*, 0 failed$$' $(4) && test $$status -eq 0; }
+endef
+
+check-scan: $(SCAN_NETLIST) $(CHECK_SRAM_MODELS)
+	@test -s $(SCAN_CHAIN_FILE) || { echo "check-scan: no chain file $(SCAN_CHAIN_FILE)"; exit 1; }
+	@$(call scan_flush,$(SCAN_NETLIST),$(SCAN_CHAIN_FILE),$(CHECK_DIR)/scan,$(CHECK_DIR)/scan/run.log)
+
+# the same flush on three broken inputs must fail each: two scan inputs of chain 3 swapped in the
+# netlist, chain 3 one flop longer in the chain file, and two of its flops listed in each
+# other's place
+SCAN_BAD := $(CHECK_DIR)/scan_bad
+check-scan-fails: $(SCAN_NETLIST) $(CHECK_SRAM_MODELS)
+	@mkdir -p $(SCAN_BAD)
+	python3 checks/scan_chains.py break --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --chain 3 --first 500 --second 501 --out-dir $(SCAN_BAD)
+	@if $(call scan_flush,$(SCAN_BAD)/swapped.v,$(SCAN_CHAIN_FILE),$(SCAN_BAD)/swapped,$(SCAN_BAD)/swapped.log); then \
+	  echo "check-scan passed a netlist with two scan inputs swapped"; exit 1; fi
+	@if $(call scan_flush,$(SCAN_NETLIST),$(SCAN_BAD)/longer.txt,$(SCAN_BAD)/longer,$(SCAN_BAD)/longer.log); then \
+	  echo "check-scan passed a chain file with a wrong length"; exit 1; fi
+	@if $(call scan_flush,$(SCAN_NETLIST),$(SCAN_BAD)/misordered.txt,$(SCAN_BAD)/misordered,$(SCAN_BAD)/misordered.log); then \
+	  echo "check-scan passed a chain file out of order"; exit 1; fi
+	@grep -q '^chain  3 .*FAILED, .* walking one took 1023 cycles' $(SCAN_BAD)/swapped.log
+	@grep -q '^chain  3 .*FAILED, .* walking one took 1024 cycles' $(SCAN_BAD)/longer.log
+	@grep -q '^chain  3 .*FAILED, its flops were out of order' $(SCAN_BAD)/misordered.log
+	@echo "check-scan failed each broken input on chain 3"

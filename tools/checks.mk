@@ -46,3 +46,39 @@ check-scan-fails: $(SCAN_NETLIST) $(CHECK_SRAM_MODELS)
 	@grep -q '^chain  3 .*FAILED, .* walking one took 1024 cycles' $(SCAN_BAD)/longer.log
 	@grep -q '^chain  3 .*FAILED, its flops were out of order' $(SCAN_BAD)/misordered.log
 	@echo "check-scan failed each broken input on chain 3"
+
+# sample latency: a marked sample followed from the port register to its last accumulator
+# write in lane 0 and in the last lane
+LATENCY_LIMIT ?= 8
+LATENCY_DIR := $(CHECK_DIR)/latency
+CHECK_PERIOD := $(shell python3 -c "import json;print(json.load(open('design.json'))['clocks'][0]['period_ns'])" 2>/dev/null)
+
+# RTL files, work folder, log, limit
+define latency_run
+mkdir -p $(2) && { \
+  start=$$(date +%s); \
+  $(CHECK_POPPY) --top latency_tb --cache $(2)/cache $(1) checks/latency_tb.sv \
+    +period_ns=$(CHECK_PERIOD) +limit=$(4) > $(3) 2>&1; status=$$?; \
+  test $$status -eq 0 || grep -m 5 -E 'rror|FATAL' $(3); \
+  grep -E '^edge |^lane |^sample latency' $(3); echo "sample latency took $$(( $$(date +%s) - start )) s"; \
+  grep -q '^sample latency: .*, 0 failed$$' $(3) && test $$status -eq 0; }
+endef
+
+check-latency: $(RTL_FILES) $(CHECK_SRAM_MODELS)
+	@$(call latency_run,$(RTL_FILES),$(LATENCY_DIR),$(LATENCY_DIR)/run.log,$(LATENCY_LIMIT))
+
+# a copy of the port with one more register on the sample and its strobe must fail on edge 9
+LATENCY_BAD := $(CHECK_DIR)/latency_bad
+check-latency-fails: $(RTL_FILES) $(CHECK_SRAM_MODELS)
+	@mkdir -p $(LATENCY_BAD)
+	sed -e 's/^\( *\)sample_data <= trk_sample;/\1sample_late <= trk_sample;\n\1sample_valid_late <= trk_sample_valid;\n\1sample_data <= sample_late;/' \
+	  -e 's/sample_valid <= trk_sample_valid;/sample_valid <= sample_valid_late;/' \
+	  -e 's/^\( *\)logic *sample_valid;/&\n\1logic [15:0] sample_late;\n\1logic       sample_valid_late;/' \
+	  rtl/acq_track_port.sv > $(LATENCY_BAD)/acq_track_port.sv
+	@test $$(grep -c 'sample_late\|sample_valid_late' $(LATENCY_BAD)/acq_track_port.sv) -eq 6 || \
+	  { echo "check-latency-fails: the port no longer has the lines that the copy changes"; exit 1; }
+	@if $(call latency_run,$(filter-out rtl/acq_track_port.sv,$(RTL_FILES)) $(LATENCY_BAD)/acq_track_port.sv,$(LATENCY_BAD),$(LATENCY_BAD)/run.log,$(LATENCY_LIMIT)); then \
+	  echo "check-latency passed a port with one more register"; exit 1; fi
+	@grep -q '^lane  0 .*last on edge 9,' $(LATENCY_BAD)/run.log
+	@grep -q '^lane 31 .*last on edge 9,' $(LATENCY_BAD)/run.log
+	@echo "check-latency failed the port with one more register on edge 9"

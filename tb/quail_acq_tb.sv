@@ -148,13 +148,11 @@ module quail_acq_tb;
 
   // reset bookkeeping
   bit checks_on = 1'b0;
-  int smp_resets = 0;
   int reg_resets = 0;
   int smp_quiet = 0;
   int reg_quiet = 0;
 
   always @(negedge smp_rst_n) begin
-    smp_resets++;
     smp_quiet = 0;
   end
 
@@ -238,7 +236,6 @@ module quail_acq_tb;
   logic        ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
   int          acks_in_request = 0;
-  int          ack_rises = 0;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n && reg_quiet < 1000)
@@ -248,7 +245,6 @@ module quail_acq_tb;
       if (reg_req && !req_before)
         acks_in_request = 0;
       if (reg_ack && !ack_before) begin
-        ack_rises++;
         acks_in_request++;
         assert (req_before) else fail("reg_ack rose without a request");
         assert (acks_in_request == 1) else fail("second reg_ack for one request");
@@ -274,7 +270,6 @@ module quail_acq_tb;
   logic [31:0] access_data = '0;
   logic [31:0] access_rdata = '0;
   bit          access_acked = 1'b0;
-  longint      request_cycle = 0;
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, output bit acked);
@@ -309,7 +304,6 @@ module quail_acq_tb;
         reg_write = access_write;
         reg_wdata = access_write ? access_data : 32'h0;
         reg_req = 1'b1;
-        request_cycle = smp_cycles;
         resets_seen = reg_resets;
         waited = 0;
 

@@ -15,3 +15,5 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "place-lane-region", "0d90d44", "detailed placement", "-0.446", "-7.43", "+0.413", "0.10 (placement)", "n/a", "3,460,892", ":doc:`place_regions`"
    "place-region-buffers", "c7fa9ba", "detailed placement", "+0.596", "0", "+0.497", "0.10 (placement)", "n/a", "3,459,665", ":doc:`place_region_buffers`"
    "place-halo-adoption", "e0f9693", "detailed placement", "+0.607", "0", "+0.497", "0.10 (placement)", "n/a", "3,459,665", ":doc:`place_region_buffers`"
+   "scan-flush", "9d97a46", "detailed placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`check_scan_flush`"
+   "sample-latency", "9d97a46", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`check_sample_latency`"

@@ -101,7 +101,7 @@ module latency_tb;
     end
   end
 
-  // a stage holds the mark after the first edge on which it differs from zero
+  // the lane writes its ring on the next edge, with an operand of the mark
   function automatic bit lane_write(input int lane);
     case (lane)
       0: return dut.u_lane_array.g_lane[0].u_lane.pair_enable &&
@@ -152,7 +152,8 @@ module latency_tb;
       $fatal(1, "sample latency: the marked sample arrives in phase %0d, not in the record",
              dut.u_control.phase);
 
-    // edge n is the n-th rising edge after the mark is driven on the port
+    // Edge n is the n-th rising edge after the mark is driven on the port. A stage holds the mark
+    // from the first edge on which it differs from zero.
     foreach (writes[j]) begin
       writes[j] = 0;
       last_write[j] = 0;

@@ -66,11 +66,9 @@ module acq_control #(
   logic [6:0]  written_blocks;
   logic        dwell_report;
 
-  // count of the first fill sample
+  // count of the first fill sample, steady while the configuration is locked
   always_ff @(posedge clk) begin
-    if (cmd_start & (phase == IDLE)) begin
-      fill_count <= cfg_start_count - 32'(PHASES);
-    end
+    fill_count <= cfg_start_count - 32'(PHASES);
   end
 
   // The port count moves only after a strobe and strobes are at least four cycles

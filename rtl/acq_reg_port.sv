@@ -89,7 +89,8 @@ module acq_reg_port (
   end
 
   // a new crossing request also needs the acknowledge seen low
-  assign request_start = request_delayed & !cross_request & !reg_ack & !ack_synced & smp_alive_synced & register_alive;
+  assign request_start = request_delayed & !cross_request & !reg_ack & !ack_synced
+                       & smp_alive_synced & register_alive;
 
   // address, data and write flag held for the crossing
   always_ff @(posedge reg_clk) begin

@@ -36,7 +36,9 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test function ci-flow eqcheck-flow early check-floorplan check-floorplan-fails
+CI_STEPS := model-test function bench-lanes24 bench-poppy check-latency check-latency-fails \
+	ci-flow ci-flow-fails eqcheck-flow early check-floorplan check-floorplan-fails \
+	check-scan check-scan-fails
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

@@ -1101,6 +1101,14 @@ module quail_acq_tb;
     load_case("b2b_second");
     program_case();
     stream_to(start_at);
+
+    // a dwell aborted while arming, whose fill sample then passes while the engine is idle
+    config_write(ADDR_START_COUNT, 32'(start_at + 2 * lanes + 4));
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    reg_write32(ADDR_CONTROL, CONTROL_ABORT);
+    expect_phase(PHASE_IDLE, "ABORT while arming");
+    stream_to(start_at + 2 * lanes + 30);
+    config_write(ADDR_START_COUNT, 32'(record_start));
     reg_write32(ADDR_CONTROL, CONTROL_START);
     stream_end = sample_total;
     stream_on = 1'b1;

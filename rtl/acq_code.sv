@@ -39,6 +39,7 @@ module acq_code #(
   logic        step;
   logic        wrap;
   logic [31:0] code_acc;
+  logic        code_carry;
   logic [13:0] chip;
   logic [6:0]  sec_index;
   logic [13:0] reg1_a;
@@ -82,11 +83,14 @@ module acq_code #(
   end
 
   // code NCO
+  // The carry is registered because the accumulator moves at most once in four cycles, which keeps
+  // the 32-bit carry chain out of the generators' enable.
   assign code_sum = {1'b0, code_acc} + {1'b0, cfg_code_freq};
-  assign step = (stepping & (remaining != 14'd0)) | (sample_use & code_sum[32]);
+  assign step = (stepping & (remaining != 14'd0)) | (sample_use & code_carry);
   assign wrap = chip == 14'(CODE_LENGTH - 1);
 
   always_ff @(posedge clk) begin
+    code_carry <= code_sum[32];
     if (arm) begin
       code_acc <= '0;
     end else if (sample_use) begin

@@ -25,16 +25,11 @@ eqcheck: $(EQCHECK_DIR)/reference.v $(BUILD)/synth/quail_acq.v
 	python3 tools/eqcheck.py --top $(SYNTH_TOP) --reference $(EQCHECK_DIR)/reference.v --netlist $(NETLIST) \
 	  --stages $(SYNTH_DIR)/stages --work $(EQCHECK_DIR) \
 	  --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
-	  --clock smp_clk --clock reg_clk --hold scan_en=0 --hold scan_mode=0 --remove-port scan_out \
+	  --clock smp_clk --clock reg_clk --hold scan_en=0 --hold scan_mode=0 --reset smp_rst_n=0 --reset reg_rst_n=0 --remove-port scan_out \
 	  $(foreach cell,$(EQCHECK_IGNORED),--ignore-cell $(cell)) --budget $(EQCHECK_BUDGET)
 
-# continuous integration proves the last netlist of its flow, written from the placed database
-FLOW_DB ?= $(BUILD)/pnr/3_place.odb
+# continuous integration proves the last netlist of its flow, the placed one with scan stitched
+FLOW_NETLIST ?= $(BUILD)/pnr/placed.v
 .PHONY: eqcheck-flow
-eqcheck-flow:
-	@test -f $(FLOW_DB) || { echo "eqcheck-flow: $(FLOW_DB) is missing"; exit 1; }
-	@mkdir -p $(EQCHECK_DIR)
-	printf 'read_db %s\nwrite_verilog %s\n' $(FLOW_DB) $(EQCHECK_DIR)/flow_netlist.v > $(EQCHECK_DIR)/write_netlist.tcl
-	laypnr -no_init -exit $(EQCHECK_DIR)/write_netlist.tcl > $(EQCHECK_DIR)/write_netlist.log 2>&1 \
-	  || { tail -20 $(EQCHECK_DIR)/write_netlist.log; exit 1; }
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(EQCHECK_DIR)/flow_netlist.v
+eqcheck-flow: $(FLOW_NETLIST)
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_NETLIST)

@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[])
+    parser.add_argument("--reset", action="append", default=[])
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--ignore-cell", action="append", default=[])
     parser.add_argument("--budget", type=int, default=1800)
@@ -89,13 +91,15 @@ def main():
     golden_x = "dont_care" if open_kinds else "free"
 
     quoted = lambda names: "[" + ", ".join(f"'{name}'" for name in names) + "]"
-    holds = "{" + ", ".join(f"{name}: {value}" for name, value in (h.split("=") for h in args.hold)) + "}"
+    mapping = lambda pairs: "{" + ", ".join(f"{name}: {value}" for name, value in (p.split("=") for p in pairs)) + "}"
     job = TEMPLATE.read_text().format(
         top=args.top,
         libraries=quoted(libraries),
         golden_x=golden_x,
         clocks=quoted(args.clock),
-        holds=holds,
+        holds=mapping(args.hold),
+        resets=mapping(args.reset),
+        reset_cycles=args.reset_cycles,
         ignored=quoted(args.ignore_cell),
         budget=args.budget,
     )

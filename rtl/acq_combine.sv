@@ -35,38 +35,38 @@ module acq_combine #(
   endfunction
 
   logic [LANE_BITS+1:0] dump_word;
-  logic        discard;
-  logic        dump_take;
-  logic [23:0] held_i;
-  logic [23:0] held_q;
-  logic        sum_valid;
-  logic        sum_upper;
-  logic        sum_last;
+  logic                 discard;
+  logic                 dump_take;
+  logic [23:0]          held_i;
+  logic [23:0]          held_q;
+  logic                 sum_valid;
+  logic                 sum_upper;
+  logic                 sum_last;
   logic [LANE_BITS-1:0] sum_lane;
-  logic [24:0] sum_i;
-  logic [24:0] sum_q;
-  logic        scaled_valid;
-  logic        scaled_upper;
-  logic        scaled_last;
+  logic [24:0]          sum_i;
+  logic [24:0]          sum_q;
+  logic                 scaled_valid;
+  logic                 scaled_upper;
+  logic                 scaled_last;
   logic [LANE_BITS-1:0] scaled_lane;
-  logic [7:0]  scaled_i;
-  logic [7:0]  scaled_q;
-  logic [15:0] even_phase;
-  logic [6:0]  block;
-  logic        issue;
-  logic [3:0]  issue_wen;
-  logic [8:0]  issue_addr;
-  logic [31:0] issue_data;
-  logic        row_a1_last;
-  logic        row_a2_last;
-  logic        row_a_last;
-  logic        row_b_last;
-  logic [3:0]  row_a1_wen;
-  logic [3:0]  row_a2_wen;
-  logic [8:0]  row_a1_addr;
-  logic [8:0]  row_a2_addr;
-  logic [31:0] row_a1_data;
-  logic [31:0] row_a2_data;
+  logic [7:0]           scaled_i;
+  logic [7:0]           scaled_q;
+  logic [15:0]          even_phase;
+  logic [6:0]           block;
+  logic                 issue;
+  logic [3:0]           issue_wen;
+  logic [8:0]           issue_addr;
+  logic [31:0]          issue_data;
+  logic                 row_a_stage1_last;
+  logic                 row_a_stage2_last;
+  logic                 row_a_last;
+  logic                 row_b_last;
+  logic [3:0]           row_a_stage1_wen;
+  logic [3:0]           row_a_stage2_wen;
+  logic [8:0]           row_a_stage1_addr;
+  logic [8:0]           row_a_stage2_addr;
+  logic [31:0]          row_a_stage1_data;
+  logic [31:0]          row_a_stage2_data;
 
   // dump position, lane above the pair in bits 1:0
   // A dwell that starts while an aborted dwell still drains drops the rest of that drain, so
@@ -145,21 +145,21 @@ module acq_combine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_b_wen <= '0;
-      row_a1_wen <= '0;
-      row_a2_wen <= '0;
+      row_a_stage1_wen <= '0;
+      row_a_stage2_wen <= '0;
       row_a_wen <= '0;
       block_written <= 1'b0;
     end else if (dwell_start) begin
       row_b_wen <= '0;
-      row_a1_wen <= '0;
-      row_a2_wen <= '0;
+      row_a_stage1_wen <= '0;
+      row_a_stage2_wen <= '0;
       row_a_wen <= '0;
       block_written <= 1'b0;
     end else begin
       row_b_wen <= block[2] ? issue_wen : 4'b0000;
-      row_a1_wen <= block[2] ? 4'b0000 : issue_wen;
-      row_a2_wen <= row_a1_wen;
-      row_a_wen <= row_a2_wen;
+      row_a_stage1_wen <= block[2] ? 4'b0000 : issue_wen;
+      row_a_stage2_wen <= row_a_stage1_wen;
+      row_a_wen <= row_a_stage2_wen;
       block_written <= ((|row_b_wen) & row_b_last) | ((|row_a_wen) & row_a_last);
     end
   end
@@ -168,15 +168,15 @@ module acq_combine #(
     row_b_addr <= issue_addr;
     row_b_data <= issue_data;
     row_b_last <= scaled_last;
-    row_a1_addr <= issue_addr;
-    row_a1_data <= issue_data;
-    row_a1_last <= scaled_last;
-    row_a2_addr <= row_a1_addr;
-    row_a2_data <= row_a1_data;
-    row_a2_last <= row_a1_last;
-    row_a_addr <= row_a2_addr;
-    row_a_data <= row_a2_data;
-    row_a_last <= row_a2_last;
+    row_a_stage1_addr <= issue_addr;
+    row_a_stage1_data <= issue_data;
+    row_a_stage1_last <= scaled_last;
+    row_a_stage2_addr <= row_a_stage1_addr;
+    row_a_stage2_data <= row_a_stage1_data;
+    row_a_stage2_last <= row_a_stage1_last;
+    row_a_addr <= row_a_stage2_addr;
+    row_a_data <= row_a_stage2_data;
+    row_a_last <= row_a_stage2_last;
   end
 
 endmodule

@@ -1106,7 +1106,7 @@ module quail_acq_tb;
     config_write(ADDR_START_COUNT, 32'(start_at + 2 * lanes + 4));
     reg_write32(ADDR_CONTROL, CONTROL_START);
     reg_write32(ADDR_CONTROL, CONTROL_ABORT);
-    expect_phase(PHASE_IDLE, "ABORT while arming");
+    reg_check(ADDR_STATUS, 32'h0, "ABORT while arming, after START cleared done");
     stream_to(start_at + 2 * lanes + 30);
     config_write(ADDR_START_COUNT, 32'(record_start));
     reg_write32(ADDR_CONTROL, CONTROL_START);
@@ -1120,6 +1120,11 @@ module quail_acq_tb;
     reg_check(ADDR_HANDOFF_LO, first_expect[0], "first dwell's HANDOFF_LO in the second record");
     reg_check(ADDR_NOISE_FLOOR, first_expect[2], "first dwell's NOISE_FLOOR in the second record");
     reg_check(ADDR_BEST_MAG0, first_expect[4], "first dwell's BEST_MAG0 in the second record");
+
+    // the search clears them, and the final phase writes the new ones
+    wait_phase(PHASE_SEARCH, 40000, "second dwell");
+    for (int i = 0; i < 4; i++)
+      reg_check(ADDR_NOISE_FLOOR + 16'(4 * i), 32'h0, "result register in the second search");
     dwell_finish();
   endtask
 

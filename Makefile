@@ -48,5 +48,20 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# sign-off: every stage to the GDS, the sign-off command, then the project's
+# own checks; each check runs even when an earlier one failed
+OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk)))
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory gds
+	@fail=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || fail=$$((fail+1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { fail=$$((fail+1)); echo "signoff: $$check failed"; }; \
+	done; \
+	echo "signoff: $$fail failed"; \
+	test $$fail -eq 0
+
 clean:
 	rm -rf $(BUILD)/*

@@ -11,13 +11,19 @@ FFT_BUFFER = sky130_sram_1kbyte_1rw1r_32x256_8
 
 # inputs
 export SDC_FILE = $(PROJECT_DIR)/constraints/quail_acq.sdc
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef $(SRAM_DIR)/lef/$(FFT_BUFFER).lef
+# the SRAM LEFs are run-time copies that give every input pin a gate area,
+# so that antenna repair protects the nets into them
+export ADDITIONAL_LEFS = $(PNR_DIR)/lef/$(BANK).lef $(PNR_DIR)/lef/$(FFT_BUFFER).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds $(SRAM_DIR)/gds/$(FFT_BUFFER).gds
 
-# placement is judged at the slow corner; the SRAM views are run-time copies
-# without the 0.04 ns pin limit, which the SDC restates
-export CORNERS = slow
+# setup is repaired at ss and hold at ss and ff; the SRAM views are run-time
+# copies without the 0.04 ns pin limit, which the SDC restates, and have no
+# other corner than typical
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(PNR_DIR)/lib/$(BANK)_TT_1p8V_25C.lib \
+	$(PNR_DIR)/lib/$(FFT_BUFFER)_TT_1p8V_25C.lib
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(PNR_DIR)/lib/$(BANK)_TT_1p8V_25C.lib \
 	$(PNR_DIR)/lib/$(FFT_BUFFER)_TT_1p8V_25C.lib
 
@@ -60,3 +66,21 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/before_legalize.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/before_legalize.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_legalize.tcl
+
+# clock tree: a trunk from the smp_clk pin down to the row B write channel,
+# and the tree below it; timing is repaired once the SDC is read again with
+# the tree's latencies
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export CTS_ARGS = -clone_clock_gates -max_skew 0.4 -max_slew 0.25 -sink_clustering_size 64
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
+export CLOCKED_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.12
+
+# routing: antennas are repaired after global routing with a margin, and the
+# routed database may take a last repair before the final report
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/routed_eco.tcl

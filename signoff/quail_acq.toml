@@ -17,12 +17,18 @@ name = "shift"
 sdc = ["constraints/quail_acq.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# power from the sustained workload of the testbench
+[power]
+workload = "test=workload"
+
 # memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/pnr/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]

@@ -1,0 +1,14 @@
+# port budgets follow the tree's mean latency, so the constraints are read
+# again before any timing repair
+set ::clock_tree_built 1
+read_sdc $::env(CLOCKED_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -9,6 +9,8 @@ PNR_CONFIG := flow/config.mk
 PNR_SDC ?= constraints/quail_acq.sdc
 PNR_SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 PNR_SRAM_LIBS := sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+PNR_SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+PNR_SRAM_LEFS := sky130_sram_2kbyte_1rw1r_32x512_8.lef sky130_sram_1kbyte_1rw1r_32x256_8.lef
 PNR_LAYPNR := /usr/local/bin/laypnr
 PYTHON_EXE ?= /opt/eda/bin/python3
 PNR_SYNC_MODULES := $(shell sed -n "s/^export SCAN_SYNC_MODULES = //p" flow/config.mk)
@@ -19,7 +21,7 @@ PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PNR_DIR=$(PNR_ABS) RESULTS_DIR=$(PNR_ABS) LOG_DIR=$(PNR_ABS)/logs \
 	REPORTS_DIR=$(PNR_ABS)/reports OBJECTS_DIR=$(PNR_ABS)/objects
 
-.PHONY: pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
+.PHONY: cts grt route gds pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
 
 floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/placed.def
@@ -28,6 +30,15 @@ place: $(PNR)/placed.def
 $(PNR)/lib/%.lib: $(PNR_SRAM_VIEWS)/%.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# run-time SRAM LEFs with a gate area on every input pin, which the kit's
+# LEFs leave out, so that antenna repair sees the nets into the macros
+$(PNR)/lef/%.lef: $(PNR_SRAM_LEF_DIR)/%.lef
+	@mkdir -p $(dir $@)
+	! grep -q ANTENNA $<
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.tmp
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@.tmp) -eq $$(grep -c 'DIRECTION INPUT' $<)
+	mv -f $@.tmp $@
 
 # synchronizer instances, from the RTL's hierarchy: each instance is
 # elaborated as a module of its own, named MODULE$quail_acq.PATH
@@ -63,8 +74,9 @@ $(PNR)/$(1).odb: $(PNR_STAMPS)/$(1).stamp | $(patsubst $(PNR_STAMPS)/%.stamp,$(P
 	$$(PNR_ORFS) $(5)
 endef
 
-$(eval $(call stage_settings,1_synth,DESIGN_NAME PLATFORM CORNERS SLOW_LIB_FILES ADDITIONAL_LEFS))
-$(PNR_STAMPS)/1_synth.stamp: $(PNR_NETLIST) $(PNR_SDC) $(addprefix $(PNR)/lib/,$(PNR_SRAM_LIBS)) $(PNR_STAMPS)/1_synth.settings FORCE
+$(eval $(call stage_settings,1_synth,DESIGN_NAME PLATFORM CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS))
+$(PNR_STAMPS)/1_synth.stamp: $(PNR_NETLIST) $(PNR_SDC) $(addprefix $(PNR)/lib/,$(PNR_SRAM_LIBS)) \
+  $(addprefix $(PNR)/lef/,$(PNR_SRAM_LEFS)) $(PNR_STAMPS)/1_synth.settings FORCE
 	$(content_stamp)
 $(PNR)/1_synth.odb: $(PNR_STAMPS)/1_synth.stamp
 	@mkdir -p $(PNR)/logs
@@ -85,8 +97,31 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 	do-3_1_place_gp_skip_io do-3_2_place_iop))
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
-$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/before_legalize.tcl,\
-	MACRO_HALO PRE_DETAIL_PLACE_TCL,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/before_legalize.tcl flow/clock_trunk.tcl,\
+	MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL,\
+	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# clock tree, global route, detailed route, and the final repair and report
+$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/after_clock_tree.tcl,\
+	PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
+$(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
+	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
+$(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl,\
+	POST_DENSITY_FILL_TCL,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+cts: $(PNR)/4_cts.odb
+grt: $(PNR)/5_1_grt.odb
+route: $(PNR)/5_route.odb
+
+# what sign-off reads: the routed DEF, written before extraction, and the
+# merged GDS with each pin shape copied from datatype 16 to 20
+$(PNR)/final.def: $(PNR)/6_final.odb
+	cp $(PNR)/6_final.def $@
+$(PNR)/final.gds: $(PNR)/6_final.odb
+	$(PNR_ORFS) do-gds
+	GDS_IN=$(PNR)/6_final.gds GDS_OUT=$@ $(PYTHON_EXE) flow/pin_datatype.py
+gds: $(PNR)/final.gds $(PNR)/final.def
 
 # the placed design as DEF and netlist, for sign-off's early checks, the
 # equivalence check and the pictures
@@ -163,3 +198,25 @@ $(PNR)/placed.png: $(PNR)/placed.def flow/placed_image.py
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
 	  IMAGE_DEF=$(PNR)/placed.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/placed_image.py > $(PNR)/logs/placed_image.log 2>&1
+
+# insertion delay and skew of the routed tree at ss, against the
+# specification's 3.5 ns and 0.6 ns
+CLOCK_MAX_LATENCY ?= 3.5
+CLOCK_MAX_SKEW ?= 0.6
+PNR_CLOCK_CHECK = CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(1) CHECK_SDC=$(PNR_SDC) \
+	CHECK_RC_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	CHECK_MAX_LATENCY=$(2) CHECK_MAX_SKEW=$(3) $(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
+
+.PHONY: check-clock check-clock-fails
+check-clock: $(PNR)/6_final.odb
+	$(call PNR_CLOCK_CHECK,$<,$(CLOCK_MAX_LATENCY),$(CLOCK_MAX_SKEW)) > $(PNR)/logs/clock_check.log 2>&1; \
+	  status=$$?; grep -v '^read \|generated-by\|^\[INFO' $(PNR)/logs/clock_check.log; exit $$status
+
+# the same check with limits below what the tree reaches must fail on both
+check-clock-fails: $(PNR)/6_final.odb
+	if $(call PNR_CLOCK_CHECK,$<,1.0,0.01) > $(PNR)/logs/clock_check_tight.log 2>&1; then \
+	  echo "check-clock passed a tree over its limits"; exit 1; fi
+	@for rule in 'smp_clk insertion delay' 'smp_clk skew'; do \
+	  grep -q "^FAIL: $$rule" $(PNR)/logs/clock_check_tight.log || { echo "check-clock missed: $$rule"; exit 1; }; \
+	done
+	@echo "check-clock failed the tightened limits on each rule"

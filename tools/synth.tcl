@@ -34,6 +34,10 @@ set_keep_hierarchy -all -across
 # constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# the scan flops that layout swaps in cost each path about 0.18 ns, so synthesis keeps that on top
+# of the specified uncertainty. The SDC that goes on to layout is unchanged.
+set_clock_uncertainty -setup [expr {0.37 + 0.18}] [all_clocks]
+
 # the RTL places its clock gates, and one held open by a constant must stay too
 set clock_gates [get_cells -hierarchical -quiet -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp*} *]
 if {[llength $clock_gates]} {

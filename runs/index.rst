@@ -17,3 +17,5 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "place-halo-adoption", "e0f9693", "detailed placement", "+0.607", "0", "+0.497", "0.10 (placement)", "n/a", "3,459,665", ":doc:`place_region_buffers`"
    "scan-flush", "9d97a46", "detailed placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`check_scan_flush`"
    "sample-latency", "9d97a46", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`check_sample_latency`"
+   "synth-first", "bae2231", "synthesis", "+1.172", "0", "n/a", "n/a", "n/a", "3,183,696", ":doc:`synth_first`"
+   "eqcheck-first", "08c6cfd", "synthesis, placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`eqcheck_first`"

@@ -209,9 +209,12 @@ A reset of the register domain alone (``reg_rst_n`` low, ``smp_rst_n`` high):
 - takes effect on an access in flight as follows. If the sample side has captured the request
   before the register side's request fell, the access is performed once. Otherwise it is not
   performed. Either way the CPU gets no acknowledge for it;
-- accepts no request while it lasts. After it, the register side waits until it has seen the
-  sample side's acknowledge low before it raises a request, so an acknowledge from before the
-  reset is never taken for a new access.
+- accepts no request while it lasts. After it, the register side holds off requests for six
+  ``reg_clk`` cycles and waits until it has seen the sample side's acknowledge low before it raises
+  a request, so an acknowledge from before the reset is never taken for a new access.
+
+The CPU is expected to lower ``reg_req`` while the register domain is in reset. A request that is
+still high when the reset ends is taken as a new access.
 
 An access raised in the first ``reg_clk`` cycle after either reset ends is performed once and
 acknowledged once, after the waits above.

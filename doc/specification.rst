@@ -380,9 +380,12 @@ Uncertainty is 0.37 ns for setup and 0.05 ns for hold. Derates are 5% early and 
 nets.
 
 Each domain has an active-low asynchronous reset (``smp_rst_n``, ``reg_rst_n``), asserted
-asynchronously and released through a two-flop synchronizer that ``scan_mode`` bypasses. Each
-domain's synchronized reset is also synchronized into the other domain. Port output registers are
-cleared synchronously. The interface document states what a reset of one domain alone does.
+asynchronously and released through a two-flop synchronizer that ``scan_mode`` bypasses. The
+sample domain's synchronized reset is also synchronized into the register domain, so the register
+side knows when the sample side is in reset. The register domain's reset needs no such path: it
+lowers the crossing request, which the sample side already follows. A second synchronizer from
+the register domain was tried and removed, because it could resolve a cycle apart from the request
+synchronizer and leave a request untaken. Port output registers are cleared synchronously. The interface document states what a reset of one domain alone does.
 
 Full scan uses sdfxtp and sdfrtp flops in 16 chains: 15 on ``smp_clk`` and one on ``reg_clk``.
 No chain mixes domains or ends on a synchronizer's first stage. Clock gates are sdlclkp cells with

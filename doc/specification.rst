@@ -88,6 +88,10 @@ The record has 128 blocks of ``L`` samples each (BLOCK_LEN). Record sample ``n``
 sample with port count ``C``) belongs to block ``k = n div L``. Only accepted samples count, so
 strobe spacing errors do not shift the record (see the interface document).
 
+Each block's sums drain into the combine unit during the next block. If a dwell is aborted and a
+new one started before that drain ends, the combine unit drops the rest of the old drain when the
+new dwell starts, so no old sum is written into the new record.
+
 Carrier wipeoff
 ---------------
 

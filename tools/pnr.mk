@@ -21,7 +21,7 @@ PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PNR_DIR=$(PNR_ABS) RESULTS_DIR=$(PNR_ABS) LOG_DIR=$(PNR_ABS)/logs \
 	REPORTS_DIR=$(PNR_ABS)/reports OBJECTS_DIR=$(PNR_ABS)/objects
 
-.PHONY: cts grt route gds pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
+.PHONY: cts grt route gds routed-image pnr-timing ci-flow ci-flow-fails early check-floorplan check-floorplan-fails placed-image
 
 floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/placed.def
@@ -220,3 +220,12 @@ check-clock-fails: $(PNR)/6_final.odb
 	  grep -q "^FAIL: $$rule" $(PNR)/logs/clock_check_tight.log || { echo "check-clock missed: $$rule"; exit 1; }; \
 	done
 	@echo "check-clock failed the tightened limits on each rule"
+
+# picture of the routed design, with the clock nets drawn over the wiring
+routed-image: $(PNR)/routed.png
+$(PNR)/routed.png: $(PNR)/final.def flow/routed_image.py
+	IMAGE_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(addprefix $(PNR_ABS)/lef/,$(PNR_SRAM_LEFS))" \
+	  IMAGE_CLOCK_NETS="clknet_ reg_clk" IMAGE_TRUNK_NETS="clock_trunk_ smp_clk" \
+	  IMAGE_DEF=$(PNR)/final.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/routed_image.py > $(PNR)/logs/routed_image.log 2>&1

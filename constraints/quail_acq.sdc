@@ -52,8 +52,17 @@ if {$sdc_mode eq "shift"} {
 } else {
     set test_level 0
 }
-# scan_en and scan_mode are static in each mode: low in functional operation, high while the chains shift
-set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+# The flow sets SDC_TEST_CONTROLS=free to leave scan_en and scan_mode free, so that it buffers their nets
+# and repairs the shift paths too. Sign-off sets SIGNOFF_MODE and always holds them.
+set hold_test_controls 1
+if {[info exists ::env(SDC_TEST_CONTROLS)] && $::env(SDC_TEST_CONTROLS) eq "free"
+        && ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
+    set hold_test_controls 0
+}
+if {$hold_test_controls} {
+    # scan_en and scan_mode are static in each mode: low in functional operation, high while the chains shift
+    set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+}
 
 # drive and load
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -109,12 +118,16 @@ set_input_delay {*}$reg_edge -min 0.0 $reg_scan_input
 set_output_delay {*}$reg_edge -max [expr {$test_share * $reg_period}] $reg_scan_output
 set_output_delay {*}$reg_edge -min 0.0 $reg_scan_output
 
-# scan controls reach both domains, and -add_delay keeps both clocks when the file is read again after the tree
+# scan controls reach both domains, and -add_delay keeps both clocks when the file is read again after the tree.
+# Left free in the flow, they keep the sample clock alone: on reg_clk their paths into the sample domain
+# would count as crossings, with 3.2 ns for the whole scan-enable tree.
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$smp_edge -max [expr {$test_share * $smp_period}] -add_delay $test_controls
 set_input_delay {*}$smp_edge -min 0.0 -add_delay $test_controls
-set_input_delay {*}$reg_edge -max [expr {$test_share * $reg_period}] -add_delay $test_controls
-set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_controls
+if {$hold_test_controls} {
+    set_input_delay {*}$reg_edge -max [expr {$test_share * $reg_period}] -add_delay $test_controls
+    set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_controls
+}
 
 # resets
 # smp_rst_n is asserted asynchronously and released through a two-flop synchronizer, so its path only has to settle within one sample period

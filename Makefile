@@ -31,7 +31,7 @@ model-test:
 	python3 -m pytest -q model
 
 # bench, design rules and mutants under the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 

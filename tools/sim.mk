@@ -60,16 +60,13 @@ $(SIM_DIR)/lanes24/quail_acq.sv: rtl/quail_acq.sv
 	grep -Eq 'parameter[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*24\b' $@.tmp
 	mv -f $@.tmp $@
 
-$(SIM_DIR)/lanes24/obj/bench: design.json $(RTL_FILES) $(SIM_BENCH) $(SIM_MODELS) $(SIM_DIR)/lanes24/quail_acq.sv
-	rm -rf $(dir $@)
-	$(VERILATOR_BENCH) --Mdir $(dir $@) $(SIM_LIBRARY) $(filter-out rtl/quail_acq.sv,$(RTL_FILES)) \
-	  $(SIM_DIR)/lanes24/quail_acq.sv $(SIM_BENCH) > $(SIM_DIR)/lanes24/build.log 2>&1 \
-	  || { grep -m 5 '%Error' $(SIM_DIR)/lanes24/build.log; exit 1; }
-
-bench-lanes24: $(SIM_DIR)/lanes24/obj/bench
-	$< +test=dwell +case=lanes24_dwell +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/lanes24/run.log 2>&1 || true
-	@grep -E 'ERROR|BENCH' $(SIM_DIR)/lanes24/run.log | head -20
-	@$(call bench_verdict,$(SIM_DIR)/lanes24/run.log)
+bench-lanes24: $(SIM_MODELS) $(SIM_DIR)/lanes24/quail_acq.sv
+	poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top $(SIM_TOP) --cache $(SIM_DIR)/lanes24/cache \
+	  -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+	  $(filter-out rtl/quail_acq.sv,$(RTL_FILES)) $(SIM_DIR)/lanes24/quail_acq.sv $(SIM_BENCH) \
+	  +test=dwell +case=lanes24_dwell +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/lanes24/run.log 2>&1; \
+	  status=$$?; grep -E 'ERROR|BENCH|rror' $(SIM_DIR)/lanes24/run.log | head -20; \
+	  test $$status -eq 0 && $(call bench_verdict,$(SIM_DIR)/lanes24/run.log)
 
 # one run in Poppy, four states from X: the bench fails on an unknown trk_handoff_valid or reg_ack
 bench-poppy: $(SIM_MODELS)

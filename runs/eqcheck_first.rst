@@ -5,7 +5,8 @@ Equivalence of the synthesized and placed netlists
 word-level cells, without ``scan_out``, and the netlist is copied with ``scan_out`` turned into
 a wire. Both clocks are listed, ``scan_en`` and ``scan_mode`` are held at 0, and registers may be
 merged or moved as long as every output agrees. ``make eqcheck-flow`` does the same for the
-placed netlist, which has every flop swapped for its scan twin and 16 chains stitched.
+placed netlist, which has every flop swapped for its scan twin and 16 chains stitched, and
+``NETLIST=`` names any other, such as the routed one.
 
 Results
 -------
@@ -16,6 +17,7 @@ Results
 
    "synthesized", "6937167", "equivalent (exit 0)", "35 s"
    "placed, scan stitched", "786a758", "equivalent (exit 0)", "40 s"
+   "routed, with clock tree and repairs", "6937167", "equivalent (exit 0)", "20 s"
    "synthesized, one FFT gate swapped", "786a758", "no answer (exit 2)", "16 min"
    "synthesized, one register-port gate swapped", "786a758", "not equivalent (exit 1)", "2 min"
 

@@ -25,7 +25,7 @@ set sinks [$port_net getITerms]
 set net $port_net
 set level 0
 foreach y $stops {
-  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$level]
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$level]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net

@@ -127,9 +127,16 @@ module acq_code #(
 
   // The secondary chip is registered because the index settles at least four cycles before the
   // next sample, which keeps the 100:1 multiplexer off the replica path.
+  // indexes 100 to 127 only occur before the first arm and read as zero rather than unknown
+  logic [127:0] sec_table_a;
+  logic [127:0] sec_table_b;
+
+  assign sec_table_a = {28'd0, cfg_sec_a};
+  assign sec_table_b = {28'd0, cfg_sec_b};
+
   always_ff @(posedge clk) begin
-    sec_chip_a <= cfg_sec_a[sec_index];
-    sec_chip_b <= cfg_sec_b[sec_index];
+    sec_chip_a <= sec_table_a[sec_index];
+    sec_chip_b <= sec_table_b[sec_index];
   end
 
   // replica bits, edge 2

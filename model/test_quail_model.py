@@ -171,7 +171,9 @@ def carrier_reference(freq, rate_extended, count):
 
 
 def check_carrier(freq, rate, reference_rate, count=5000):
-    assert model.carrier_index(freq, rate, count).tolist() == carrier_reference(freq, reference_rate, count)
+    # a plain flag, because a diff of two 200,000-entry lists takes pytest minutes to explain
+    same = model.carrier_index(freq, rate, count).tolist() == carrier_reference(freq, reference_rate, count)
+    assert same
 
 
 def test_carrier_nco_recurrence():

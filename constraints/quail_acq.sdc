@@ -52,16 +52,19 @@ if {$sdc_mode eq "shift"} {
 } else {
     set test_level 0
 }
-# The flow sets SDC_TEST_CONTROLS=free to leave scan_en and scan_mode free, so that it buffers their nets
-# and repairs the shift paths too. Sign-off sets SIGNOFF_MODE and always holds them.
+# The flow sets SDC_TEST_CONTROLS=free to leave scan_en free, so that it buffers its net and repairs the
+# shift paths too. scan_mode stays held there: left free, its paths through the reset bypass into every
+# reset pin and port register were timed as if it switched. Sign-off sets SIGNOFF_MODE and holds both.
 set hold_test_controls 1
 if {[info exists ::env(SDC_TEST_CONTROLS)] && $::env(SDC_TEST_CONTROLS) eq "free"
         && ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
     set hold_test_controls 0
 }
+# scan_en and scan_mode are static in each mode: low in functional operation, high while the chains shift
+set_case_analysis $test_level [get_ports scan_mode]
 if {$hold_test_controls} {
-    # scan_en and scan_mode are static in each mode: low in functional operation, high while the chains shift
-    set_case_analysis $test_level [get_ports {scan_en scan_mode}]
+    # scan_en is held as scan_mode is, except where the flow leaves it free
+    set_case_analysis $test_level [get_ports scan_en]
 }
 
 # drive and load

@@ -4,8 +4,50 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCKED_SDC)
 estimate_parasitics -placement
 
-# the tree keeps its cells: repair would otherwise size clock buffers down
-# for area, which put 0.9 ns into the routed tree
+# leaf drivers whose clock pins see more than CLOCK_LEAF_SLEW at ss take the
+# next larger size of their kind: sign-off allows 0.15 ns at typical, about
+# 0.55 of the figure at ss
+proc next_size { master_name } {
+  if { ![regexp {^(.*_)([0-9]+)$} $master_name -> family size] } {
+    return ""
+  }
+  foreach larger {2 4 6 8 12 16} {
+    if { $larger > $size && [[ord::get_db] findMaster $family$larger] != "NULL" } {
+      return $family$larger
+    }
+  }
+  return ""
+}
+
+set resized 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set worst 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max_rise]
+      set worst [expr { max($worst, $slew) }]
+    }
+  }
+  if { $driver == "NULL" || $worst <= $::env(CLOCK_LEAF_SLEW) } {
+    continue
+  }
+  set larger [next_size [[$driver getMaster] getName]]
+  if { $larger != "" && ![string match *dlclkp* $larger] } {
+    replace_cell [$driver getName] $larger
+    incr resized
+  }
+}
+utl::info FLW 962 "$resized clock drivers sized up for the slew at their pins"
+estimate_parasitics -placement
+
+# the tree keeps its cells as built: repair sizes every cell it may touch
+# for slack and area, and clock buffers would go with them
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue

@@ -9,8 +9,10 @@ SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 BANK = sky130_sram_2kbyte_1rw1r_32x512_8
 FFT_BUFFER = sky130_sram_1kbyte_1rw1r_32x256_8
 
-# inputs
+# inputs; the SDC leaves scan_en and scan_mode free in the flow, so that
+# their nets are buffered and the shift paths repaired
 export SDC_FILE = $(PROJECT_DIR)/constraints/quail_acq.sdc
+export SDC_TEST_CONTROLS = free
 # the SRAM LEFs are run-time copies that give every input pin a gate area,
 # so that antenna repair protects the nets into them
 export ADDITIONAL_LEFS = $(PNR_DIR)/lef/$(BANK).lef $(PNR_DIR)/lef/$(FFT_BUFFER).lef
@@ -75,6 +77,7 @@ export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 # no skew is spent on data paths: the tree delayed SRAM write clocks on
 # purpose and reached 4.2 ns of insertion delay against the limit of 3.5
 export CTS_ARGS = -clone_clock_gates -max_skew 0.3 -max_slew 0.25 -sink_clustering_size 32 -useful_skew 0
+export CLOCK_LEAF_SLEW = 0.22
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export CLOCKED_SDC = $(SDC_FILE)
@@ -86,3 +89,4 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/routed_eco.tcl
+export ECO_FILL_CELLS = $(FILL_CELLS)

@@ -27,7 +27,7 @@ if { $setup_before < 0 || $hold_before < 0 || $slew_before > 0 } {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $::env(ECO_FILL_CELLS)
   global_connect
   check_placement -verbose
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

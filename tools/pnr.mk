@@ -74,7 +74,7 @@ $(PNR)/$(1).odb: $(PNR_STAMPS)/$(1).stamp | $(patsubst $(PNR_STAMPS)/%.stamp,$(P
 	$$(PNR_ORFS) $(5)
 endef
 
-$(eval $(call stage_settings,1_synth,DESIGN_NAME PLATFORM CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS))
+$(eval $(call stage_settings,1_synth,DESIGN_NAME PLATFORM SDC_TEST_CONTROLS CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS))
 $(PNR_STAMPS)/1_synth.stamp: $(PNR_NETLIST) $(PNR_SDC) $(addprefix $(PNR)/lib/,$(PNR_SRAM_LIBS)) \
   $(addprefix $(PNR)/lef/,$(PNR_SRAM_LEFS)) $(PNR_STAMPS)/1_synth.settings FORCE
 	$(content_stamp)
@@ -103,12 +103,12 @@ $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/before_leg
 
 # clock tree, global route, detailed route, and the final repair and report
 $(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/after_clock_tree.tcl,\
-	PRE_CTS_TCL CTS_ARGS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
+	PRE_CTS_TCL CTS_ARGS CLOCK_LEAF_SLEW SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
 	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl,\
-	POST_DENSITY_FILL_TCL,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	POST_DENSITY_FILL_TCL ECO_FILL_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb

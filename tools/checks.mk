@@ -42,8 +42,9 @@ check-scan-fails: $(SCAN_NETLIST) $(CHECK_SRAM_MODELS)
 	  echo "check-scan passed a chain file with a wrong length"; exit 1; fi
 	@if $(call scan_flush,$(SCAN_NETLIST),$(SCAN_BAD)/misordered.txt,$(SCAN_BAD)/misordered,$(SCAN_BAD)/misordered.log); then \
 	  echo "check-scan passed a chain file out of order"; exit 1; fi
-	@grep -q '^chain  3 .*FAILED, .* walking one took 1023 cycles' $(SCAN_BAD)/swapped.log
-	@grep -q '^chain  3 .*FAILED, .* walking one took 1024 cycles' $(SCAN_BAD)/longer.log
+	@length=$$(awk '$$1 == "chain" && $$2 == 3 { print $$4 }' $(SCAN_CHAIN_FILE)); \
+	  grep -q "^chain  3 .*FAILED, .* walking one took $$((length - 1)) cycles" $(SCAN_BAD)/swapped.log && \
+	  grep -q "^chain  3 .*FAILED, .* walking one took $$length cycles" $(SCAN_BAD)/longer.log
 	@grep -q '^chain  3 .*FAILED, its flops were out of order' $(SCAN_BAD)/misordered.log
 	@echo "check-scan failed each broken input on chain 3"
 

@@ -1,0 +1,98 @@
+Quail-ACQ integration notes
+===========================
+
+``quail_acq`` is delivered as one hardened block with its own power grid, clock trees and scan
+chains. This document gives what the top level needs to place, clock, power and test it. The
+views that come with it are listed in the hand-off notes. Figures name the run that made them
+(``runs/``).
+
+Outline and floorplan
+---------------------
+
+The die is 3,445.40 x 2,303.84 um (ratio 1.50) with a core of 3,425.16 x 2,282.08 um. The core
+is sized from the measured areas of the routed block (run ``route-no-useful-skew``):
+
+=====================================  =============
+area                                   um2
+=====================================  =============
+ten SRAM macros                        2,657,733
+standard cells and taps                821,472
+of which well taps                     82,582
+core                                   7,816,457
+utilization (cells, taps and macros)   44.5%
+=====================================  =============
+
+At exactly 45% the core would be 3,479,205 / 0.45 = 7.73 mm2, or 3,405 x 2,270 um at 3:2. The
+core is 0.6% wider and taller than that, because the SRAM rows must sit on the row grid with
+their top edges 0.6 to 1.5 um above a multiple of 6.9 um, which routed cleanly on met1 to met4.
+
+The macros are placed by ``flow/macro_place.tcl``:
+
+==================  ===========  ==================  ============================================
+macro               orientation  lower left (um)     row
+==================  ===========  ==================  ============================================
+B0 to B3            R0           x = 69.92 + 743.36 i, y = 198.56   row A, above the south strip
+B4 to B7            MX           x as B0 to B3, y = 916.64          row B, read pins face the central channel
+FFT buffer 1, 0     MX           x = 69.92, 609.96, y = 1,838.72    north-west corner
+==================  ===========  ==================  ============================================
+
+Channels between banks are 60 um, the central channel between the rows is 301.5 um, and the east
+strip beside B3 and B7 is about 450 um wide. The lane array, the wipeoff, code and combine units
+and the tracking port fill the north region, the realignment unit sits in the central channel,
+and the row A write bus, the register file and the register port sit in the east strip. The
+tracking port registers are held in a 180 x 180 um region at the north-east corner of the core,
+which lies within 300 um of both the east-edge tracking pins and the east end of the north edge.
+
+Pins
+----
+
+=================================  ===========  ==========  ===================================
+ports                              edge         layer       position
+=================================  ===========  ==========  ===================================
+``trk_*`` (83)                     east         met3        from 12 um below the north-east corner down, 2.04 um pitch
+``reg_*``, ``reg_clk``, ``reg_rst_n`` (85)  south  met2     centred on x = 3/4 of the die width, 2.76 um pitch
+``smp_clk``, ``smp_rst_n``         north        met2        above the channel between B5 and B6 (x about 1,516 um)
+``scan_*`` (34)                    west         met3        spread along the edge
+=================================  ===========  ==========  ===================================
+
+Signals use met1 to met4 only. met4 and met5 carry the power grid, and the block's supply pins
+are its met5 straps.
+
+Clocks
+------
+
+``smp_clk`` enters on the north edge and runs 950 um south, down the channel between B5 and B6,
+as a trunk of two ``clkbuf_16`` on a double-width, double-spacing rule. The tree below the trunk
+reaches the central channel, the channels between banks, the east strip and the north region.
+The twenty SRAM clock pins are leaves of the same tree. No clock cell lies over a macro.
+``reg_clk`` has a tree of its own. The figures below are measured by ``make check-clock`` at the
+slow corner over every sink, SRAM pins included (run ``route-no-useful-skew``):
+
+=============  ======  ==========================  =========  ======
+clock          sinks   insertion delay (ns)        skew (ns)  limit
+=============  ======  ==========================  =========  ======
+``smp_clk``    15,386  2.83 to 3.30                0.47       3.5 ns, 0.6 ns
+``reg_clk``    93      1.06 to 1.07                0.01       3.5 ns, 0.6 ns
+=============  ======  ==========================  =========  ======
+
+The tracking bank's registers must be clocked at about the insertion delay of the tracking port
+registers, which the hand-off Liberty states as the clock-to-output and setup of the ``trk_*``
+arcs. The port budgets of the specification (55% of the period for the tracking interface, 45%
+for the register port) are counted from the mean clock arrival at the port registers.
+
+Power
+-----
+
+The grid has met1 rails, met4 straps at a pitch of 27.14 um between the macros and met5 straps
+at a pitch of 27.2 um over the whole block. Each SRAM's met4 ring is strapped from the met5 straps
+above it. The top level connects to the met5 straps. The static drop limit of 2% of the supply on
+each rail is the block's own share: the top level's drop comes on top of it, so the two must be
+budgeted together.
+
+Test
+----
+
+Full scan uses 16 chains, 15 on ``smp_clk`` and one on ``reg_clk``, from ``scan_in[i]`` to
+``scan_out[i]``. The chain order is written by the flow to ``build/pnr/scan_chains.txt``.
+``scan_mode`` must be 1 and ``scan_en`` 1 while shifting, with the 40 ns scan clock on both
+clock ports. In functional mode both are 0.

@@ -20,3 +20,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "synth-first", "bae2231", "synthesis", "+1.172", "0", "n/a", "n/a", "n/a", "3,183,696", ":doc:`synth_first`"
    "eqcheck-first", "08c6cfd", "synthesis, placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`eqcheck_first`"
    "signoff-timing-first", "b014e14", "routing", "+0.647", "0", "+0.096", "n/a", "n/a", "n/a", ":doc:`signoff_timing_first`"
+   "views-first", "a746a7b", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"

@@ -28,13 +28,25 @@ their top edges 0.6 to 1.5 um above a multiple of 6.9 um, which routed cleanly o
 
 The macros are placed by ``flow/macro_place.tcl``:
 
-==================  ===========  ==================  ============================================
-macro               orientation  lower left (um)     row
-==================  ===========  ==================  ============================================
-B0 to B3            R0           x = 69.92 + 743.36 i, y = 198.56   row A, above the south strip
-B4 to B7            MX           x as B0 to B3, y = 916.64          row B, read pins face the central channel
-FFT buffer 1, 0     MX           x = 69.92, 609.96, y = 1,838.72    north-west corner
-==================  ===========  ==================  ============================================
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - orientation
+     - lower-left corner (um)
+     - place
+   * - B0, B1, B2, B3
+     - R0
+     - x = 69.92, 813.28, 1,556.18, 2,299.54; y = 198.56
+     - row A, above the south strip
+   * - B4, B5, B6, B7
+     - MX
+     - x as B0 to B3; y = 916.64
+     - row B, read pins facing the central channel
+   * - FFT buffers 1 and 0
+     - MX
+     - x = 69.92 and 609.96; y = 1,838.72
+     - north-west corner
 
 Channels between banks are 60 um, the central channel between the rows is 301.5 um, and the east
 strip beside B3 and B7 is about 450 um wide. The lane array, the wipeoff, code and combine units
@@ -46,14 +58,29 @@ which lies within 300 um of both the east-edge tracking pins and the east end of
 Pins
 ----
 
-=================================  ===========  ==========  ===================================
-ports                              edge         layer       position
-=================================  ===========  ==========  ===================================
-``trk_*`` (83)                     east         met3        from 12 um below the north-east corner down, 2.04 um pitch
-``reg_*``, ``reg_clk``, ``reg_rst_n`` (85)  south  met2     centred on x = 3/4 of the die width, 2.76 um pitch
-``smp_clk``, ``smp_rst_n``         north        met2        above the channel between B5 and B6 (x about 1,516 um)
-``scan_*`` (34)                    west         met3        spread along the edge
-=================================  ===========  ==========  ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``trk_*`` (83)
+     - east
+     - met3
+     - from 12 um below the north-east corner downwards, 2.04 um pitch
+   * - ``reg_*``, ``reg_clk``, ``reg_rst_n`` (85)
+     - south
+     - met2
+     - centred on three quarters of the die width, 2.76 um pitch
+   * - ``smp_clk``, ``smp_rst_n``
+     - north
+     - met2
+     - above the channel between B5 and B6 (x about 1,516 um)
+   * - ``scan_*`` (34)
+     - west
+     - met3
+     - spread along the edge
 
 Signals use met1 to met4 only. met4 and met5 carry the power grid, and the block's supply pins
 are its met5 straps.

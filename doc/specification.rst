@@ -356,12 +356,12 @@ beside the combine unit. Samples are broadcast in two register stages.
 Memories
 ~~~~~~~~
 
-==================  ==================================  =====  ==========================================
-instance            macro                               count  use
-==================  ==================================  =====  ==========================================
-``g_bank[i]``       sky130_sram_2kbyte_1rw1r_32x512_8   8      record; port 0 written by combine, port 1 read by realignment
-``g_fft_buffer[j]`` sky130_sram_1kbyte_1rw1r_32x256_8   2      FFT ping-pong; port 0 write, port 1 read
-==================  ==================================  =====  ==========================================
+====================  ==================================  =====  ==========================================
+instance              macro                               count  use
+====================  ==================================  =====  ==========================================
+``g_bank[i]``         sky130_sram_2kbyte_1rw1r_32x512_8   8      record; port 0 written by combine, port 1 read by realignment
+``g_fft_buffer[j]``   sky130_sram_1kbyte_1rw1r_32x256_8   2      FFT ping-pong; port 0 write, port 1 read
+====================  ==================================  =====  ==========================================
 
 The macros register their inputs on the rising edge and give read data after the falling edge, so
 every macro read path is a half-cycle path into a flop. Their Liberty is typical only, so figures

@@ -68,8 +68,8 @@ reason = "With scan_mode high the reset synchronizers are bypassed, so the teste
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.cross_request", "u_reg_port.register_alive"]
-reason = "The crossing request and the alive flag of the register side enter the sample domain through two-flop synchronizers."
+from = ["u_reg_port.cross_request"]
+reason = "The crossing request of the register side enters the sample domain through a two-flop synchronizer."
 
 [[crossing]]
 scheme = "synchroniser"

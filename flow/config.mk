@@ -76,8 +76,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 # no skew is spent on data paths: the tree delayed SRAM write clocks on
 # purpose and reached 4.2 ns of insertion delay against the limit of 3.5
-export CTS_ARGS = -clone_clock_gates -max_skew 0.3 -max_slew 0.25 -sink_clustering_size 32 -useful_skew 0
-export CLOCK_LEAF_SLEW = 0.22
+export CTS_ARGS = -clone_clock_gates -max_skew 0.3 -max_slew 0.25 -sink_clustering_size 40 -useful_skew 0
+export CLOCK_LEAF_SLEW = 0.18
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export CLOCKED_SDC = $(SDC_FILE)

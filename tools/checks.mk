@@ -83,3 +83,20 @@ check-latency-fails: $(RTL_FILES) $(CHECK_SRAM_MODELS)
 	@grep -q '^lane  0 .*last on edge 9,' $(LATENCY_BAD)/run.log
 	@grep -q '^lane 31 .*last on edge 9,' $(LATENCY_BAD)/run.log
 	@echo "check-latency failed the port with one more register on edge 9"
+
+# the paths that the design review's findings R7 to R9 name, at the slow corner: placed by
+# default, routed with REVIEW_DB and REVIEW_SPEF
+REVIEW_DB ?= $(BUILD)/pnr/3_place.odb
+REVIEW_SDC ?= $(BUILD)/pnr/3_place.sdc
+REVIEW_SPEF ?=
+REVIEW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(BUILD)/pnr/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	$(BUILD)/pnr/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+.PHONY: review-paths
+review-paths: $(REVIEW_DB)
+	@mkdir -p $(CHECK_DIR)
+	TIMING_LIBS="$(REVIEW_LIBS)" TIMING_DB=$(REVIEW_DB) TIMING_SDC=$(REVIEW_SDC) TIMING_SPEF=$(REVIEW_SPEF) \
+	  /usr/local/bin/laypnr -no_init -exit flow/review_paths.tcl > $(CHECK_DIR)/review_paths.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/review_paths.log; exit 1; }
+	@grep ' slack \|no path' $(CHECK_DIR)/review_paths.log

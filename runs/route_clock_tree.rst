@@ -89,7 +89,7 @@ register behind its clock gate in the south strip. Trials on that placement:
    "40", "0.3", "", "2.70 to 3.13", "0.43"
    "40", "0.3", "leaf sizing at 0.18 ns", "2.73 to 3.12", "0.39"
 
-Leaves of 40 sinks took two levels out of the tree and were kept. Sizing at 0.18 ns touched 772
+Leaves of 40 sinks gave a tree 9 to 13 cells deep and were kept. Sizing at 0.18 ns touched 772
 drivers but left the worst pins near 0.16 ns at typical, because those leaves already had a
 ``buf_16`` and spread their sinks over about 150 x 200 um.
 

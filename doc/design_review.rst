@@ -23,7 +23,8 @@ run that covers each. A test named here that has not passed yet stands in the pe
        stage. The count runs from the port register's capturing edge (edge 1) to the last
        accumulator write (edge 8).
      - The sample latency check (``make check-latency``), which follows a marked sample from the
-       port to the fourth accumulator write of lane 0 and of the last lane.
+       port to the fourth accumulator write of lane 0 and of the last lane. It passes: both write
+       on edges 5 to 8 (run ``sample-latency``).
    * - R2
      - At fewer than 32 lanes the combine unit never writes the top rows of each 32-row group, yet
        a drifted phase inside 0 to 63 read them, so unknown SRAM contents reached the FFT.
@@ -31,7 +32,8 @@ run that covers each. A test named here that has not passed yet stands in the pe
      - A phase outside 0 to ``2*LANES-1`` reads as zero. Lane rows, groups and the transform count
        derive from ``LANES``.
      - Bench run ``test=drift`` at 32 lanes, the dwell run at 24 lanes (``make bench-lanes24``),
-       and the gate-level runs, which start the SRAMs from random contents.
+       and the gate-level runs, which start the SRAMs from random contents. All pass (run
+       ``signoff-routed``).
    * - R3
      - A sample-domain reset between the access and the request's fall made the sample side see a
        new request, perform START again and send a second acknowledge, which the register side
@@ -42,14 +44,16 @@ run that covers each. A test named here that has not passed yet stands in the pe
        synchronizers that could mistake a reset for an edge start high. An access in flight at a
        sample-domain reset is acknowledged with read data 0.
      - Bench runs ``test=reset_smp`` and ``test=reset_reg``, which reset each domain alone at many
-       offsets within an access and issue an access in the first cycle after the reset.
+       offsets within an access and issue an access in the first cycle after the reset. Both
+       pass.
    * - R4
      - The H-tree drawn from the die centre crossed six banks, where met1 to met4 are blocked.
      - high
      - The clock pin is on the north edge above the B5/B6 channel and the trunk and branches run in
        the channels. No clock cell is placed over a macro.
      - The floorplan check (no cell over a macro or its halo) and the insertion and skew script
-       after the clock tree.
+       after the clock tree. Both pass: 2.73 to 3.12 ns and 0.39 ns skew at ss over every sink,
+       SRAM clock pins included (run ``signoff-routed``).
    * - R5
      - A start count that passed during arming matched again only after 2^32 samples, and at the
        dwell's first sample the code delay line still held the previous dwell's chips.
@@ -58,7 +62,7 @@ run that covers each. A test named here that has not passed yet stands in the pe
        ``late_start`` and returns to idle. The generators start ``LANES`` chips early and fill the
        delay line for ``2*LANES`` samples.
      - Bench runs ``test=start`` (1 behind, 100 ahead, 3,000 ahead) and ``test=b2b`` (two dwells
-       with different codes, compared with the model).
+       with different codes, compared with the model). Both pass.
    * - R6
      - Asynchronously cleared port outputs changed inside the tracking bank's setup window when a
        reset arrived with a handoff pending.
@@ -66,26 +70,32 @@ run that covers each. A test named here that has not passed yet stands in the pe
      - ``trk_handoff``, ``trk_handoff_valid``, ``reg_ack`` and ``reg_rdata`` are cleared
        synchronously.
      - Bench runs ``test=reset_smp`` and ``test=reset_reg`` (outputs change only on clock edges) and
-       the four-state run.
+       the four-state run (``make bench-poppy``). All pass.
    * - R7
      - The dump chain ended at the lane array's east end while the combine unit sat at its
        south-west corner, 1.8 mm away.
      - medium
      - The combine unit sits at the south-east corner of the lane array, where both chain ends meet.
-     - The placed layout picture and the placed timing of the dump path at the slow corner.
+     - The placed layout picture and the placed timing of the dump path at the slow corner
+       (``make review-paths``): +0.99 ns into the combine unit on the placement of commit
+       77c2e79.
    * - R8
      - Only part of each bank's port-1 address faced the central channel, and the macros' 0.04 ns
        address-pin transition limit failed at the slow corner.
      - medium
      - The pin map is stated, the port-1 address bus runs in the channel east of each bank, and the
        address and mask pins are held to the SDC's limit as listed macro pins.
-     - The placed address nets' lengths and the placed address path at the slow corner, and the
-       slew report.
+     - The placed address nets' lengths (longest 799 um, run ``place-halo-adoption``), the address
+       path at the slow corner, and the slew report. On the placement of commit 77c2e79 the path
+       to ``csb1`` of B4 reads -0.81 ns with ideal clocks (``make review-paths``), and the routed
+       layout meets it with the tree's own latency (setup +0.80 ns at ss). The 216 listed pins
+       are within the SDC's 0.5 ns limit (run ``signoff-routed``).
    * - R9
      - The utilization estimate left out the well taps, and the flop-to-flop budget left out the
        scan flop and the clock derates.
      - medium
      - The core is sized from measured areas at RTL freeze. The flop-to-flop budget is about 10 ns,
        and every multiplier is checked against it at the first placement.
-     - The utilization figure of the floorplan check on the placed design, and the placed timing
-       of the dechirp multiply and the FFT butterfly.
+     - The utilization figure of the floorplan check on the placed design (44.5% routed), and the
+       placed timing of the dechirp multiply (+0.44 ns) and the FFT butterfly (+0.92 ns) at ss
+       (``make review-paths``).

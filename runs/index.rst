@@ -23,6 +23,6 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "route-timing-driven-tree", "46f3fe8", "GDS", "+0.586", "0", "+0.108", "0 (7 edges at 100% in a trial)", "0", "3,477,260", ":doc:`route_clock_tree`"
    "route-no-useful-skew", "b014e14", "GDS", "+0.442", "0", "+0.102", "0", "0", "3,479,204", ":doc:`route_detailed`"
    "route-final", "77c2e79", "GDS", "+0.328", "0", "+0.109", "0", "0", "3,498,850", ":doc:`route_detailed`"
-   "signoff-routed", "77c2e79", "sign-off", "+0.803", "0", "+0.091 (ff)", "0", "0 (router)", "3,498,850", ":doc:`signoff_routed`"
+   "signoff-routed", "77c2e79", "sign-off", "+0.803", "0", "+0.091 (ff)", "0", "0", "3,498,850", ":doc:`signoff_routed`"
    "views-first", "a746a7b", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"
    "rtl-freeze", "b62cab9", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`rtl_freeze`"

@@ -10,10 +10,16 @@ and slack checks alone, judged the layout after the routed repair of commit ed45
 Verdict
 -------
 
-Every check but DRC had finished when this record was written. The KLayout deck had then run
-for an hour on the 3.4 x 2.3 mm GDS and had reached the met1 rules, so the run has no verdict
-line here. Besides the open items below, its other failures were rows of the open-check list
-under which nothing failed any more; those rows are removed.
+The run took 84 minutes, 82 of them to the end of the KLayout DRC, and ended::
+
+    SIGNOFF FAIL quail_acq (not signed off): 12 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, placement, macros, grid, routing, antenna, power, ir, drc
+
+Each of those thirteen failed only because the open-check list still had a row under which
+nothing failed any more; those rows are removed. Open are the clock slew, the electrical limits
+and the record. The project's own checks that ``make signoff`` runs after it all passed: the
+clock check, the floorplan check, the sample latency (3 runs) and the scan flush (16 chains in
+3,191 cycles).
 
 .. csv-table::
    :header: "check", "result", "figure"
@@ -28,9 +34,9 @@ under which nothing failed any more; those rows are removed.
    "clocks", "open", "clock-pin slew at typical 153.4 ps against 150, on 27 pins"
    "electrical", "open", "13 pins up to 0.587 ns against 0.5 at ss, and one SRAM read pin at 39.8 fF against 27.6"
    "placement, macros, grid, routing, antenna", "pass", "no router marker, no antenna fault"
-   "power, ir", "pass", "102.4 mW; static drop 0.05% on VDD and 0.04% on VSS"
+   "power, ir", "pass", "146.4 mW; static drop 0.05% on VDD and 0.04% on VSS"
    "lvs", "pass", "SRAMs compared at their pins"
-   "drc", "not finished", "the router's own check has no marker"
+   "drc", "pass", "no marker; density not checked, SRAMs not checked inside"
    "record", "open", "no run has been made with --record"
 
 
@@ -81,8 +87,9 @@ Power and IR drop
 
 Power comes from the workload run of the bench (192 transforms at 941 cycles each), at the
 typical corner, with 4 mW added for each bank and 6 mW for each FFT buffer. The block draws
-102.4 mW: 85.6 mW internal, 16.7 mW switching and 0.16 mW leakage, of which the SRAMs take
-42.7 mW and the clock cells 17.9 mW. The static drop, fed over the 83 VDD and 84 VSS strap pins
+146.4 mW. Of the 102.4 mW that Liberty gives (85.6 mW internal, 16.7 mW switching, 0.16 mW
+leakage) the SRAMs take 42.7 mW and the clock cells 17.9 mW, and the stated 44 mW of the
+macros come on top. The static drop, fed over the 83 VDD and 84 VSS strap pins
 on met5, is 0.82 mV on VDD (0.05%) and 0.76 mV on VSS (0.04%), against the 2% limit. The SRAM
 figures rest on their typical view and the stated powers, so both are estimates.
 
@@ -102,5 +109,5 @@ What was not checked
 
 The layout after the routed repair (commit ed45dab) was judged only by the electrical, clock
 and slack checks; its DRC, LVS and layout checks were not run, and the router's own check found
-no marker on it. No run was made with ``--record``. The clock check measures the tree without
+no marker on it. Metal density was not checked. No run was made with ``--record``. The clock check measures the tree without
 the 5% derates, which the timing checks carry.

@@ -27,16 +27,156 @@ set cap_before [sta::max_capacitance_violation_count]
 utl::info FLW 970 [format "routed: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   $setup_before $hold_before $slew_before $cap_before]
 
-# slew and capacitance are repaired with a margin, since sign-off's reading
-# of a few long nets came out up to 0.09 ns slower than this one; the
-# database is routed again and written only if a cell changed
+# leaves whose clock pins are slowest, found while the timer still holds
+# the extracted wires
+proc sink_slew { net } {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input && is_register_clock"] {
+    set worst [expr { max($worst, [get_property $pin slew_max]) }]
+  }
+  return $worst
+}
+
+proc centroid { iterms } {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]
+}
+
+set slow_leaves {}
+foreach net [get_nets -quiet clknet_leaf_*] {
+  set slew [sink_slew $net]
+  if { $slew > $::env(ECO_LEAF_SLEW) } {
+    lappend slow_leaves [get_full_name $net]
+    utl::info FLW 974 [format "%s: clock pin slew %.3f ns" [get_full_name $net] $slew]
+  }
+}
+
+# the database is routed again and written only if a cell changed or moved
 proc cell_list { } {
-  lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }
+  lmap inst [[ord::get_db_block] getInsts] {
+    list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]
+  }
 }
 remove_fillers
 set cells_before [cell_list]
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# the flow's timer reads the far-end slew of a long resistive net at about
+# a quarter of sign-off's figure on the same SPEF (0.16 against 0.59 ns on
+# 2.7 mm), so long nets are buffered by length whatever slew it reads.
+# Repair cuts no routed net for length alone, so their wires are removed
+# first and the router lays them again
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set longest [expr { $::env(ECO_MAX_WIRE_LENGTH) * $dbu }]
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set box [$net getTermBBox]
+  if { [$box getDX] + [$box getDY] > $longest } {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+utl::info FLW 975 "$unrouted nets over $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair"
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+
+# far loads of macro outputs
+set reach [expr { round($::env(ECO_MACRO_PIN_REACH) * $dbu) }]
+set step [expr { round(($::env(MACRO_HALO) + 1) * $dbu) }]
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if { ![$pin isOutputSignal] || $net == "NULL" || [llength [$net getITerms]] != 2 } {
+      continue
+    }
+    set load [lindex [lmap iterm [$net getITerms] { if { $iterm == $pin } continue; $iterm getInst }] 0]
+    if { [$load isFixed] } {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    lassign [$load getLocation] load_x load_y
+    if { abs($load_x - $x) + abs($load_y - $y) <= $reach } {
+      continue
+    }
+    set sides [list \
+      [expr { $y - [$box yMin] }] [list $x [expr { [$box yMin] - $step - [[$load getMaster] getHeight] }]] \
+      [expr { [$box yMax] - $y }] [list $x [expr { [$box yMax] + $step }]] \
+      [expr { $x - [$box xMin] }] [list [expr { [$box xMin] - $step - [[$load getMaster] getWidth] }] $y] \
+      [expr { [$box xMax] - $x }] [list [expr { [$box xMax] + $step }] $y]]
+    set nearest [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+    $load setLocation {*}$nearest
+    $load setPlacementStatus PLACED
+    utl::info FLW 972 "[$load getName] moved beside [$macro getName]/[[$pin getMTerm] getName]"
+  }
+}
+
+# slowest leaves of the tree, split in two
+set leaf_master [[ord::get_db] findMaster $::env(ECO_LEAF_CELL)]
+foreach leaf $slow_leaves {
+  set db_net [$block findNet $leaf]
+  set driver_pin [lindex [lmap iterm [$db_net getITerms] { if { ![$iterm isOutputSignal] } continue; set iterm }] 0]
+  set driver [$driver_pin getInst]
+  set input_net [[lindex [lmap iterm [$driver getITerms] { if { ![$iterm isInputSignal] } continue; set iterm }] 0] getNet]
+  set sinks [lmap iterm [$db_net getITerms] { if { $iterm == $driver_pin } continue; set iterm }]
+  if { [llength $sinks] < 2 } {
+    continue
+  }
+
+  # sinks are halved across the longer side of their box
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr { [lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis] }
+  }} $axis] $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  set kept [lrange $sorted 0 [expr { $half - 1 }]]
+  set moved [lrange $sorted $half end]
+
+  set name [$driver getName]
+  unset_dont_touch [get_cells $name]
+  if { [$driver getMaster] != $leaf_master } {
+    replace_cell [get_cells $name] [get_lib_cells */$::env(ECO_LEAF_CELL)]
+  }
+  set clone [odb::dbInst_create $block $leaf_master ${name}_split]
+  set clone_net [odb::dbNet_create $block [$db_net getName]_split]
+  $clone_net setSigType CLOCK
+  if { [$db_net getNonDefaultRule] != "NULL" } {
+    $clone_net setNonDefaultRule [$db_net getNonDefaultRule]
+  }
+  foreach mterm [$leaf_master getMTerms] {
+    set iterm [$clone findITerm [$mterm getName]]
+    switch [$mterm getSigType]/[$mterm getIoType] {
+      SIGNAL/INPUT { $iterm connect $input_net }
+      SIGNAL/OUTPUT { $iterm connect $clone_net }
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $driver setLocation {*}[centroid $kept]
+  $clone setLocation {*}[centroid $moved]
+  $clone setPlacementStatus PLACED
+  utl::info FLW 973 "$name split into [llength $kept] and [llength $moved] sinks"
+}
 if { $setup_before < 0 || $hold_before < 0 } {
   repair_timing_helper
 }

@@ -50,7 +50,7 @@ ci:
 
 # sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks; each check runs even when an earlier one failed
-OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk)))
+OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-poppy bench-lanes24
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
@@ -58,7 +58,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || fail=$$((fail+1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || { fail=$$((fail+1)); echo "signoff: $$check failed"; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/pnr/6_final.v || { fail=$$((fail+1)); echo "signoff: $$check failed"; }; \
 	done; \
 	echo "signoff: $$fail failed"; \
 	test $$fail -eq 0

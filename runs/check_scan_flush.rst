@@ -67,5 +67,15 @@ Not checked
 -----------
 
 The flush runs with zero delay, so hold on the shift paths is left to the timing checks. Capture
-mode and the SRAM chip selects in shift mode were not checked. The routed netlist does not exist
-yet, and the flush will have to be run again on it (``SCAN_NETLIST`` and ``SCAN_CHAIN_FILE``).
+mode and the SRAM chip selects in shift mode were not checked.
+
+Routed netlist
+--------------
+
+The flush was run again on the routed netlist of commit 77c2e79, as the whole sign-off extracted
+it, and on the flow's routed netlist after the repair of the routed database, with the chain file
+of the placement::
+
+    scan flush: 3191 cycles, 16 passed, 0 failed
+
+``make signoff`` now flushes the routed netlist.

@@ -26,3 +26,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "signoff-routed", "77c2e79", "sign-off", "+0.803", "0", "+0.091 (ff)", "0", "0", "3,498,850", ":doc:`signoff_routed`"
    "views-first", "a746a7b", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"
    "rtl-freeze", "b62cab9", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`rtl_freeze`"
+   "place-final", "9452193", "detailed placement", "-0.811", "-0.811", "+0.201", "n/a", "n/a", "n/a", ":doc:`place_final`"

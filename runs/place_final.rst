@@ -3,7 +3,7 @@ Placement of the signed-off layout
 
 The placement that the routed layout of commit 77c2e79 was built on (flow of commit 9452193, with
 ``scan_en`` left free in the flow so that its buffer tree is built) was timed again at the slow
-corner with ideal clocks and placement wires (``make pnr-timing`` on the same database, and
+corner with ideal clocks and placement wires (the script that ``make pnr-timing`` runs, and
 ``make review-paths``)::
 
     worst slack max -0.811

@@ -95,12 +95,10 @@ export ECO_RC_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130
 export ECO_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 20
-# the routed repair also buffers every net over ECO_MAX_WIRE_LENGTH um, since
-# the flow's timer reads slew on long wires far below sign-off, moves a load
-# that stands over ECO_MACRO_PIN_REACH um from its macro output to the pin,
-# and splits the leaves whose clock pins exceed ECO_LEAF_SLEW at ss (0.225 ns
-# there is about 145 ps at typical, against sign-off's 150)
-export ECO_MAX_WIRE_LENGTH = 600
+# the routed repair also moves a load that stands over ECO_MACRO_PIN_REACH um
+# from its macro output to the pin, and splits the leaves whose clock pins
+# exceed ECO_LEAF_SLEW at ss (0.225 ns there is about 145 ps at typical,
+# against sign-off's 150)
 export ECO_MACRO_PIN_REACH = 150
 export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export ECO_LEAF_SLEW = 0.225

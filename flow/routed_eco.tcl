@@ -67,30 +67,11 @@ remove_fillers
 set cells_before [cell_list]
 global_route -start_incremental
 
-# the flow's timer reads the far-end slew of a long resistive net at about
-# a quarter of sign-off's figure on the same SPEF (0.16 against 0.59 ns on
-# 2.7 mm), so long nets are buffered by length whatever slew it reads.
-# Repair cuts no routed net for length alone, so their wires are removed
-# first and the router lays them again
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set longest [expr { $::env(ECO_MAX_WIRE_LENGTH) * $dbu }]
-set unrouted 0
-foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [$net getWire] == "NULL" } {
-    continue
-  }
-  set box [$net getTermBBox]
-  if { [$box getDX] + [$box getDY] > $longest } {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-utl::info FLW 975 "$unrouted nets over $::env(ECO_MAX_WIRE_LENGTH) um unrouted for repair"
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
-  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # far loads of macro outputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reach [expr { round($::env(ECO_MACRO_PIN_REACH) * $dbu) }]
 set step [expr { round(($::env(MACRO_HALO) + 1) * $dbu) }]
 foreach macro [$block getInsts] {

@@ -24,6 +24,7 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "route-no-useful-skew", "b014e14", "GDS", "+0.442", "0", "+0.102", "0", "0", "3,479,204", ":doc:`route_detailed`"
    "route-final", "77c2e79", "GDS", "+0.328", "0", "+0.109", "0", "0", "3,498,850", ":doc:`route_detailed`"
    "signoff-routed", "77c2e79", "sign-off", "+0.803", "0", "+0.091 (ff)", "0", "0", "3,498,850", ":doc:`signoff_routed`"
+   "route-eco-misses", "3619087", "sign-off, partial", "+0.654", "0", "+0.091 (ff)", "n/a", "0 (router)", "3,498,973", ":doc:`route_eco`"
    "views-first", "a746a7b", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"
    "rtl-freeze", "b62cab9", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`rtl_freeze`"
    "place-final", "9452193", "detailed placement", "-0.811", "-0.811", "+0.201", "n/a", "n/a", "n/a", ":doc:`place_final`"

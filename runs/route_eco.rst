@@ -126,6 +126,5 @@ and the skew grew to 0.468 ns, within the 3.5 ns and 0.6 ns limits. Why the late
 (``u_lane_array.g_lane[0].u_lane.tap_b[0]``) moved was not traced.
 
 The clock row is removed from the open checks, and the electrical row keeps the slew misses
-alone. DRC, LVS and the other layout checks of the new layout have not been run by a whole
-sign-off, and sign-off's routing check had not finished when this was recorded. The antenna
-check passed.
+alone. Sign-off's routing check (6 of 6 items) and antenna check passed. DRC, LVS and the
+other layout checks of the new layout have not been run by a whole sign-off.

@@ -16,11 +16,12 @@ the north edge.
 
 ## Targets and results
 
-The block is **not signed off**: the whole sign-off ran on the routed layout and left the items
-below open. Figures are from the routed layout of commit 77c2e79 (RTL frozen at b62cab9) unless
-the run says otherwise; runs are in `runs/index.rst`. The flow has since gained a repair of the
-routed database (run route-eco), whose layout has been judged only by the electrical, clock and
-slack checks.
+The block is **not signed off**: the whole sign-off ran on the routed layout of commit 77c2e79
+(RTL frozen at b62cab9) and left the items below open. The flow has since gained a scripted repair
+of the routed database (run route-eco-misses), which moves the load of one SRAM output beside its
+pin and splits five slow clock leaves; its layout, which `make signoff` now builds, has been judged
+by the slack, clocks, electrical, routing and antenna checks only. Figures are from the whole run
+unless the run column names the repair. Runs are in `runs/index.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,8 +31,8 @@ slack checks.
 | size | about 37,000 cells, 24 to 32 lanes | 35,713 logic cells at 32 lanes | synth-first |
 | search throughput | <= 1,100 cycles a transform | 941 | bench workload run |
 | sample latency | last accumulator write by edge 8 | edge 8 in lane 0 and lane 31 | sample-latency |
-| insertion delay, `smp_clk` | <= 3.5 ns | 2.73 to 3.12 ns | signoff-routed (`make check-clock`) |
-| skew, `smp_clk` | <= 0.6 ns | 0.39 ns | signoff-routed |
+| insertion delay, `smp_clk` | <= 3.5 ns | 2.73 to 3.12 ns; 2.73 to 3.19 ns after the repair | signoff-routed, route-eco-misses (`make check-clock`) |
+| skew, `smp_clk` | <= 0.6 ns | 0.39 ns; 0.47 ns after the repair | signoff-routed, route-eco-misses |
 | outline | near 3:2 at 45% | 3,445.4 x 2,303.8 um (1.50), 44.5% | route-no-useful-skew |
 | routing layers | signals on met1 to met4 | met1 to met4, grid on met4 and met5 | signoff-routed |
 | static IR drop | <= 2% a rail | 0.05% VDD, 0.04% VSS at 146.4 mW (102.4 mW of cells, 44 mW stated for the SRAMs; an estimate, since the SRAM views are typical only) | signoff-routed |
@@ -39,8 +40,8 @@ slack checks.
 | coverage | 90% of lines and branches | 99.4% and 98.9% | CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | CI |
 | DRC (KLayout deck and the router's check), antennas, LVS | clean | clean | signoff-routed |
-| electrical | slew and capacitance within limits | 13 pins up to 0.587 ns against 0.5, one SRAM pin at 39.8 fF against 27.6 | signoff-routed (open) |
-| clock-pin slew at typical | <= 150 ps | 153.4 ps on 27 pins | signoff-routed (open) |
+| electrical | slew and capacitance within limits | 13 pins up to 0.587 ns against 0.5 at ss (open); the SRAM output at 39.8 fF against 27.6 is within its limit after the repair | signoff-routed, route-eco-misses |
+| clock-pin slew at typical | <= 150 ps | 153.4 ps on 27 pins; 141.7 ps after the repair | signoff-routed, route-eco-misses |
 
 ## Status
 
@@ -50,12 +51,16 @@ modes, synthesis, the floorplan, placement with scan, the clock tree, routing, t
 hand-off views (`make views`), the project's own checks and CI. The RTL is frozen at commit
 b62cab9; a later RTL change must cite a report, a review finding or a failing test.
 
-Open, in `signoff/pending`: the electrical and clock-slew items above and the sign-off record
-(`runs/signoff.csv`). The whole run ended in SIGNOFF FAIL, because the pending list it read still
-held rows under which nothing failed any more; those rows are removed, and its other misses are
-the items above. The locked planned size of 74,000 cells is twice the specification's 37,000 and
-is listed as a pending point for the lock's owner. Not done yet: the
-ECO revision that moves the tracking interface to the north edge.
+Open, in `signoff/pending`: the 13 slow pins of the electrical check, whose long nets the
+router's own timer reads at a quarter of sign-off's slew, so that three repairs missed them, and
+the sign-off record (`runs/signoff.csv`). DRC, LVS and the other layout checks of the repaired
+layout wait for the next whole run. The whole run ended in SIGNOFF FAIL, because the pending list
+it read still held rows under which nothing failed any more; those rows are removed, and its
+other misses are the items above. The locked planned size of 74,000 cells is twice the
+specification's 37,000 and is listed as a pending point for the lock's owner. The final
+placement reads -0.81 ns with ideal clocks on one endpoint, the realignment address to bank B4
+(run place-final), 0.2 ns past the aim of -0.61 ns at placement; the routed layout meets it. Not
+done yet: the ECO revision that moves the tracking interface to the north edge.
 
 ## Repository
 

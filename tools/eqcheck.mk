@@ -5,7 +5,7 @@ EQCHECK_IGNORED := sky130_fd_sc_hd__tapvpwrvgnd_1 \
 	$(foreach size,1 2 4 8,sky130_fd_sc_hd__fill_$(size)) \
 	$(foreach size,3 4 6 8 12,sky130_fd_sc_hd__decap_$(size))
 
-.PHONY: eqcheck reference
+.PHONY: equivalence reference
 
 # synth.mk is read after this file, so its variables serve in recipes alone
 $(EQCHECK_DIR)/reference.stamp: design.json $(RTL_FILES) $(BUILD)/synth/settings FORCE | sram-views
@@ -21,7 +21,7 @@ $(EQCHECK_DIR)/reference.v: $(EQCHECK_DIR)/reference.stamp
 	  || { cat $(EQCHECK_DIR)/reference.log; exit 1; }
 
 # NETLIST=FILE proves another netlist, such as the flow's last one with scan stitched
-eqcheck: $(EQCHECK_DIR)/reference.v $(BUILD)/synth/quail_acq.v
+equivalence: $(EQCHECK_DIR)/reference.v $(BUILD)/synth/quail_acq.v
 	python3 tools/eqcheck.py --top $(SYNTH_TOP) --reference $(EQCHECK_DIR)/reference.v --netlist $(NETLIST) \
 	  --stages $(SYNTH_DIR)/stages --work $(EQCHECK_DIR) \
 	  --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
@@ -30,6 +30,6 @@ eqcheck: $(EQCHECK_DIR)/reference.v $(BUILD)/synth/quail_acq.v
 
 # continuous integration proves the last netlist of its flow, the placed one with scan stitched
 FLOW_NETLIST ?= $(BUILD)/pnr/placed.v
-.PHONY: eqcheck-flow
-eqcheck-flow: $(FLOW_NETLIST)
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_NETLIST)
+.PHONY: equivalence-flow
+equivalence-flow: $(FLOW_NETLIST)
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_NETLIST)

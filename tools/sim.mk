@@ -21,7 +21,7 @@ define bench_verdict
 grep -v -E '^(- |FIGURE |SIGNOFF |poppy: )|: warning: |^[[:space:]]*$$' $(1) | tail -1 | grep -qx 'BENCH PASS'
 endef
 
-.PHONY: bench bench-lanes24 bench-poppy
+.PHONY: bench bench-lanes24 bench-four-state
 
 # the SRAM models print every access unless VERBOSE is 0
 $(SIM_DIR)/models/%.v: $(SIM_SRAM)/%.v
@@ -69,7 +69,7 @@ bench-lanes24: $(SIM_MODELS) $(SIM_DIR)/lanes24/quail_acq.sv
 	  test $$status -eq 0 && $(call bench_verdict,$(SIM_DIR)/lanes24/run.log)
 
 # one run in Poppy, four states from X: the bench fails on an unknown trk_handoff_valid or reg_ack
-bench-poppy: $(SIM_MODELS)
+bench-four-state: $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)/poppy
 	poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top $(SIM_TOP) --cache $(SIM_DIR)/poppy/cache \
 	  -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_MODELS) $(RTL_FILES) $(SIM_BENCH) \

@@ -6,7 +6,7 @@ THREADS ?= 8
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place bench eqcheck early check-floorplan ci signoff clean \
+.PHONY: all synth floorplan place bench equivalence early check-floorplan ci signoff clean \
 	model-test function
 all: place
 
@@ -36,8 +36,8 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test function bench-lanes24 bench-poppy check-latency check-latency-fails \
-	ci-flow ci-flow-fails eqcheck-flow early check-floorplan check-floorplan-fails \
+CI_STEPS := model-test function bench-lanes24 bench-four-state check-latency check-latency-fails \
+	ci-flow ci-flow-fails equivalence-flow early check-floorplan check-floorplan-fails \
 	check-scan check-scan-fails
 ci:
 	@pass=0; fail=0; \
@@ -50,7 +50,7 @@ ci:
 
 # sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks; each check runs even when an earlier one failed
-OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-poppy bench-lanes24
+OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds

@@ -70,7 +70,7 @@ run that covers each. A test named here that has not passed yet stands in the pe
      - ``trk_handoff``, ``trk_handoff_valid``, ``reg_ack`` and ``reg_rdata`` are cleared
        synchronously.
      - Bench runs ``test=reset_smp`` and ``test=reset_reg`` (outputs change only on clock edges) and
-       the four-state run (``make bench-poppy``). All pass.
+       the four-state run (``make bench-four-state``). All pass.
    * - R7
      - The dump chain ended at the lane array's east end while the combine unit sat at its
        south-west corner, 1.8 mm away.

@@ -18,7 +18,7 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "scan-flush", "9d97a46", "detailed placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`check_scan_flush`"
    "sample-latency", "9d97a46", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`check_sample_latency`"
    "synth-first", "bae2231", "synthesis", "+1.172", "0", "n/a", "n/a", "n/a", "3,183,696", ":doc:`synth_first`"
-   "eqcheck-first", "08c6cfd", "synthesis, placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`eqcheck_first`"
+   "equivalence-first", "08c6cfd", "synthesis, placement", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`equivalence_first`"
    "signoff-timing-first", "b014e14", "routing", "+0.647", "0", "+0.096", "n/a", "n/a", "n/a", ":doc:`signoff_timing_first`"
    "route-timing-driven-tree", "46f3fe8", "GDS", "+0.586", "0", "+0.108", "0 (7 edges at 100% in a trial)", "0", "3,477,260", ":doc:`route_clock_tree`"
    "route-no-useful-skew", "b014e14", "GDS", "+0.442", "0", "+0.102", "0", "0", "3,479,204", ":doc:`route_detailed`"

@@ -1,10 +1,10 @@
 Equivalence of the synthesized and placed netlists
 ==================================================
 
-``make eqcheck`` proves a gate netlist equal to the RTL. The reference is the RTL itself as
+``make equivalence`` proves a gate netlist equal to the RTL. The reference is the RTL itself as
 word-level cells, without ``scan_out``, and the netlist is copied with ``scan_out`` turned into
 a wire. Both clocks are listed, ``scan_en`` and ``scan_mode`` are held at 0, and registers may be
-merged or moved as long as every output agrees. ``make eqcheck-flow`` does the same for the
+merged or moved as long as every output agrees. ``make equivalence-flow`` does the same for the
 placed netlist, which has every flop swapped for its scan twin and 16 chains stitched, and
 ``NETLIST=`` names any other, such as the routed one.
 

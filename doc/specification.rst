@@ -97,9 +97,10 @@ Carrier wipeoff
 
 Each sideband ``b`` (a for E5a, b for E5b) has its own carrier NCO with a 56-bit phase accumulator
 ``P``, a 56-bit frequency ``f`` and a 24-bit signed rate ``R`` (CARR_RATE). The programmed frequency
-``F_b`` (CARR_FREQ, 32 bits) is in units of 2^-32 cycle per sample. For record sample ``n``::
+``F_b`` (CARR_FREQ, 32 bits) is in units of 2^-32 cycle per sample, and the start phase ``T_b``
+(a field of CARR_PHASE, 8 bits) in units of 2^-8 cycle. For record sample ``n``::
 
-    P(0) = 0
+    P(0) = T_b * 2^48
     f(0) = F_b * 2^24
     P(n+1) = (P(n) + f(n)) mod 2^56
     f(n+1) = (f(n) + sign_extend(R)) mod 2^56
@@ -180,12 +181,27 @@ Combine and record layout
 -------------------------
 
 The combine unit joins the sidebands and scales each sum to 8 bits with the shift ``h``
-(COMBINE_SHIFT)::
+(COMBINE_SHIFT). E5b is added at even phases and subtracted at odd ones::
 
-    X(k, q) = sat8( (S_a(k, q) + S_b(k, q)) >>> h )
+    X(k, q) = sat8( (S_a(k, q) + (-1)^q * S_b(k, q)) >>> h )
 
 for I and Q separately. The addition is in 25 bits, ``>>>`` is an arithmetic shift (floor), and
 ``sat8`` saturates to -128 to 127.
+
+The sign follows from the signal. The front end mixes each sideband to baseband from one composite
+E5 signal, so a delay of ``d`` half-chips turns E5a by ``-0.75 d`` and E5b by ``+0.75 d`` cycles, and
+E5b against E5a by 1.5 cycles for each half-chip. Two satellites one phase apart therefore reach the
+lanes with their sidebands half a cycle further apart, and a plain sum would cancel every second
+phase. The CPU sets the start phases so that the sidebands of a satellite at phase 0 of the window
+agree. It knows where the window lies in port time (START_COUNT, CODE_START and CODE_FREQ) and
+adds its calibration of the front end's own phase offsets. The join then adds the sidebands in
+phase at every whole phase.
+
+Two losses remain and are not corrected. A satellite that lies a fraction ``e`` of a half-chip from
+the phase that finds it keeps ``1.5 e`` cycles between its sidebands. A satellite whose code drifts
+against the programmed code rate changes that fraction over the record, and its sidebands move
+apart in frequency by 0.75 FFT bins on either side for each half-chip of drift over the record. The
+reference model's signal generator delays one composite signal in this way.
 
 Sum ``X(k, q)`` lies in bank ``k mod 8`` at row ``32*(k div 8) + (q div 2)``. Each row holds two
 phases, ``{I(q+1), Q(q+1), I(q), Q(q)}`` for even ``q``, each 8 bits, the even phase in the low
@@ -383,13 +399,21 @@ The clocks are asynchronous. In shift mode both clock ports carry the 25 MHz sca
 Uncertainty is 0.37 ns for setup and 0.05 ns for hold. Derates are 5% early and late on cells and
 nets.
 
-Each domain has an active-low asynchronous reset (``smp_rst_n``, ``reg_rst_n``), asserted
-asynchronously and released through a two-flop synchronizer that ``scan_mode`` bypasses. The
+Each domain has an active-low reset pin (``smp_rst_n``, ``reg_rst_n``). Two flops with an
+asynchronous clear capture the pin, so a pulse shorter than a clock period is still seen, and two
+plain flops behind them assert and release the domain's reset on clock edges. The port output
+registers (``trk_handoff``, ``trk_handoff_valid``, ``reg_ack``, ``reg_rdata``) clear synchronously
+from the first of these (``port_rst_n``), and every other flop of the domain resets from the second
+(``rst_sync_n``), one edge later. A reset that was asserted asynchronously could clear part of a port
+word before an edge and leave its valid bit set, and no timing check bounds that path. The port
+registers are released with the rest of the domain, about four edges after the pin rises.
+``scan_mode`` bypasses both outputs to the pin. The
 sample domain's synchronized reset is also synchronized into the register domain, so the register
 side knows when the sample side is in reset. The register domain's reset needs no such path: it
 lowers the crossing request, which the sample side already follows. A second synchronizer from
 the register domain was tried and removed, because it could resolve a cycle apart from the request
-synchronizer and leave a request untaken. Port output registers are cleared synchronously. The interface document states what a reset of one domain alone does.
+synchronizer and leave a request untaken. The interface document states what a reset of one
+domain alone does.
 
 Full scan uses sdfxtp and sdfrtp flops in 16 chains: 15 on ``smp_clk`` and one on ``reg_clk``.
 No chain mixes domains or ends on a synchronizer's first stage. Clock gates are sdlclkp cells with

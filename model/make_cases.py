@@ -9,6 +9,7 @@ transform in search order, the output in position order.
 """
 
 import importlib.util
+import math
 import sys
 from pathlib import Path
 
@@ -84,9 +85,15 @@ def write_case(name, cfg, lanes, samples, start_at=0, planted=None, notes=(), se
     samples = [int(s) & 0xFFFF for s in samples]
     result = model.run_dwell(cfg, samples, lanes, start_at=start_at)
     if planted is not None:
+        # each half-chip of code drift over the record moves E5a and E5b 0.75 bins apart
+        hypothesis, phase, bin_ = planted
+        drift = abs(model.signed(model.config(cfg)['DRIFT_STEP'][hypothesis], 16)) / 32.0
+        split = int(math.ceil(0.75 * drift)) + 1
         found = result['best'][0][1:]
-        if found != planted:
-            raise SystemExit('%s: planted cell %s found at %s' % (name, planted, found))
+        distance = min((found[2] - bin_) % 128, (bin_ - found[2]) % 128)
+        if found[:2] != (hypothesis, phase) or distance > split:
+            raise SystemExit('%s: planted cell %s found at %s, more than %d bins away' % (
+                name, planted, found, split))
 
     writes = model.register_writes(cfg)
     registers = result['registers']
@@ -166,7 +173,13 @@ def planted_notes(phase, bin_, hypothesis, amplitude, cfg, lanes):
     )
 
 
+def aligned(cfg, lanes, phase):
+    code_phase = synthesis.code_phase_for(cfg, lanes, phase)
+    return dict(cfg, **synthesis.sideband_phases(cfg, code_phase, phase))
+
+
 def planted_case(name, cfg, lanes, seed, phase, bin_, hypothesis, amplitude, start_at=0, notes=()):
+    cfg = aligned(cfg, lanes, phase)
     count = model.config(cfg)['START_COUNT'] + RECORD
     samples = plant(cfg, lanes, count, seed, phase, bin_, hypothesis, amplitude)
     notes = planted_notes(phase, bin_, hypothesis, amplitude, cfg, lanes) + tuple(notes)
@@ -207,6 +220,7 @@ def main():
         104, START_COUNT=resume + 3000, CODE_START=7, CODE_START_SEC=0, COMBINE_SHIFT=5,
         CARR_FREQ_A=0x0F00_0000, CARR_RATE_A=0, CARR_FREQ_B=0xF100_0000, CARR_RATE_B=0xFFFFFF,
         DRIFT_STEP=[200, 0, -50 & 0xFFFF], CHIRP_RATE=[4000, 0, -8000 & 0xFFFFFF])
+    second = aligned(second, 32, 60)
     count = model.config(second)['START_COUNT'] + RECORD
     second_samples = plant(second, 32, count, 4, phase=60, bin_=70, hypothesis=2, amplitude=0.4)
     second_samples[:resume] = first_samples
@@ -241,7 +255,7 @@ def main():
     narrow = dwell_config(
         109, START_COUNT=2800, BLOCK_LEN=40, CODE_START=5000, CODE_START_SEC=98,
         DRIFT_STEP=[0, -400 & 0xFFFF, 400], CHIRP_RATE=[0, -5000 & 0xFFFFFF, 5000])
-    planted_case('lanes24_dwell', narrow, 24, 9, phase=40, bin_=64, hypothesis=1, amplitude=0.3,
+    planted_case('lanes24_dwell', narrow, 24, 9, phase=40, bin_=64, hypothesis=1, amplitude=0.5,
                  notes=('BLOCK_LEN written as 40, stored as 64', 'run with LANES = 24'))
 
 

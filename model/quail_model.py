@@ -34,6 +34,8 @@ RESET = {
     'COMBINE_SHIFT': 8,
     'SEC_A': 0,
     'SEC_B': 0,
+    'CARR_PHASE_A': 0,
+    'CARR_PHASE_B': 0,
     'CARR_FREQ_A': 0,
     'CARR_RATE_A': 0,
     'CARR_FREQ_B': 0,
@@ -50,6 +52,7 @@ ADDRESS = {
     'PRN_A': 0x020,
     'PRN_B': 0x024,
     'COMBINE_SHIFT': 0x028,
+    'CARR_PHASE': 0x02C,
     'SEC_A': 0x030,
     'SEC_B': 0x040,
     'CARR_FREQ_A': 0x050,
@@ -125,6 +128,8 @@ def config(cfg=None):
         'COMBINE_SHIFT': raw['COMBINE_SHIFT'] & 0x1F,
         'SEC_A': raw['SEC_A'] & ((1 << 100) - 1),
         'SEC_B': raw['SEC_B'] & ((1 << 100) - 1),
+        'CARR_PHASE_A': raw['CARR_PHASE_A'] & 0xFF,
+        'CARR_PHASE_B': raw['CARR_PHASE_B'] & 0xFF,
         'CARR_FREQ_A': raw['CARR_FREQ_A'] & 0xFFFFFFFF,
         'CARR_RATE_A': raw['CARR_RATE_A'] & 0xFFFFFF,
         'CARR_FREQ_B': raw['CARR_FREQ_B'] & 0xFFFFFFFF,
@@ -149,6 +154,7 @@ def register_writes(cfg):
         (ADDRESS['PRN_A'], raw['PRN_A'] & 0x3FFF),
         (ADDRESS['PRN_B'], raw['PRN_B'] & 0x3FFF),
         (ADDRESS['COMBINE_SHIFT'], raw['COMBINE_SHIFT'] & 0x1F),
+        (ADDRESS['CARR_PHASE'], (raw['CARR_PHASE_A'] & 0xFF) | (raw['CARR_PHASE_B'] & 0xFF) << 8),
     ]
     for name in ('SEC_A', 'SEC_B'):
         for word in range(4):
@@ -223,13 +229,14 @@ def replicas(cfg, lanes, count):
 
 # carrier wipeoff
 
-def carrier_index(freq, rate, count):
+def carrier_index(freq, rate, count, start=0):
     n = np.arange(count, dtype=np.uint64)
     mask56 = np.uint64((1 << 56) - 1)
+    initial = np.uint64((start & 0xFF) << 48)
     linear = ((n * np.uint64(freq & 0xFFFFFFFF)) & np.uint64(0xFFFFFFFF)) << np.uint64(24)
     triangle = (n * (n - np.uint64(1))) // np.uint64(2)
     quadratic = triangle * np.uint64(signed(rate, 24) % (1 << 64))
-    phase = (linear + quadratic) & mask56
+    phase = (initial + linear + quadratic) & mask56
     return (phase >> np.uint64(50)).astype(np.int64)
 
 
@@ -244,9 +251,10 @@ def wipe_arrays(cfg, samples):
     a_i, a_q, b_i, b_q = unpack_samples(samples)
     count = len(a_i)
     out = []
-    for sample_i, sample_q, freq, rate in ((a_i, a_q, c['CARR_FREQ_A'], c['CARR_RATE_A']),
-                                           (b_i, b_q, c['CARR_FREQ_B'], c['CARR_RATE_B'])):
-        index = carrier_index(freq, rate, count)
+    sidebands = ((a_i, a_q, c['CARR_FREQ_A'], c['CARR_RATE_A'], c['CARR_PHASE_A']),
+                 (b_i, b_q, c['CARR_FREQ_B'], c['CARR_RATE_B'], c['CARR_PHASE_B']))
+    for sample_i, sample_q, freq, rate, start in sidebands:
+        index = carrier_index(freq, rate, count, start)
         cos_t = CARRIER_COS[index]
         sin_t = CARRIER_SIN[index]
         out.append(sample_i * cos_t + sample_q * sin_t)
@@ -291,7 +299,9 @@ def lane_sums(cfg, lanes, samples, blocks=BLOCKS):
 
 def combine_array(sums, shift):
     sums = np.asarray(sums, dtype=np.int64)
-    joined = (sums[0] + sums[1]) >> (shift & 0x1F)
+    phases = sums.shape[2]
+    sign = (1 - 2 * (np.arange(phases) & 1)).reshape(1, phases, 1)
+    joined = (sums[0] + sign * sums[1]) >> (shift & 0x1F)
     return np.clip(joined, -128, 127)
 
 

@@ -54,6 +54,22 @@ def code_doppler_for_drift(step, block_len):
     return -model.signed(step, 16) / (4096.0 * block_len)
 
 
+def sideband_phases(cfg, code_phase, phase):
+    """CARR_PHASE_A and CARR_PHASE_B that put the sidebands in phase at phase 0 of the window.
+
+    code_phase is the position of a signal that the search finds at this phase, so the window starts
+    at code_phase + phase. The sidebands of one delayed E5 signal differ in carrier phase by 1.5
+    cycles for each half-chip of delay counted from port count 0, so a CPU that knows where its
+    window lies sets the NCO start phases from it. They then agree at every even phase, and the join
+    turns E5b at the odd ones.
+    """
+    c = model.config(cfg)
+    window = code_phase + phase - c['START_COUNT']
+    turn_a = round(-0.75 * window * 256.0) % 256
+    turn_b = round(0.75 * window * 256.0) % 256
+    return {'CARR_PHASE_A': turn_a, 'CARR_PHASE_B': turn_b}
+
+
 def amplitude_for(cn0_dbhz, noise):
     return math.sqrt(2.0 * noise * noise * 10.0 ** (cn0_dbhz / 10.0) / SAMPLE_RATE)
 
@@ -65,6 +81,12 @@ def synthesize(cfg, lanes, count, code_phase, doppler=0.0, rate=0.0, amplitude=1
     code_phase is the tiered-code position in half-chips at the record's first sample, doppler and
     rate the carrier left after the programmed wipeoff (cycles a sample, cycles a sample a sample).
     prn and secondary replace the programmed codes to plant a signal the search must not find.
+
+    One composite E5 signal is delayed, and each sideband is mixed to baseband from it, so E5a turns
+    by -0.75 and E5b by +0.75 cycles for each half-chip that the code position runs ahead of the port
+    count. The CPU removes this at one code phase with CARR_PHASE_A and CARR_PHASE_B, and the
+    programmed carrier frequencies hold each sideband's share of the programmed code rate, so only
+    code_doppler moves the sidebands apart in frequency.
     """
     c = model.config(cfg)
     rng = np.random.default_rng(seed)
@@ -75,16 +97,18 @@ def synthesize(cfg, lanes, count, code_phase, doppler=0.0, rate=0.0, amplitude=1
     code_rate = 2.0 * c['CODE_FREQ'] / 2.0 ** 32 + code_doppler
     chip = np.floor((code_phase + n * code_rate) / 2.0).astype(np.int64) % model.TIERED_LENGTH
     residual = doppler * n + 0.5 * rate * n * n + rng.uniform(0.0, 1.0)
+    lead = code_phase - c['START_COUNT'] + n * code_doppler
 
     components = []
-    for sideband, prn_name, sec_name, freq_name, rate_name in (
-            ('a', 'PRN_A', 'SEC_A', 'CARR_FREQ_A', 'CARR_RATE_A'),
-            ('b', 'PRN_B', 'SEC_B', 'CARR_FREQ_B', 'CARR_RATE_B')):
+    for sideband, prn_name, sec_name, freq_name, rate_name, turn in (
+            ('a', 'PRN_A', 'SEC_A', 'CARR_FREQ_A', 'CARR_RATE_A', -0.75),
+            ('b', 'PRN_B', 'SEC_B', 'CARR_FREQ_B', 'CARR_RATE_B', 0.75)):
         primary = np.array(model.primary_code(sideband, prn[sideband] if prn else c[prn_name]))
         sec_word = secondary[sideband] if secondary else c[sec_name]
         replica = primary[chip % model.CODE_LENGTH] ^ model.secondary_bits(sec_word)[chip // model.CODE_LENGTH]
         carrier = (n * c[freq_name] / 2.0 ** 32
                    + model.signed(c[rate_name], 24) * n * (n - 1) / 2.0 ** 57
+                   + turn * lead
                    + residual)
         angle = 2.0 * math.pi * np.mod(carrier, 1.0)
         value = amplitude * (1 - 2 * replica) * np.exp(1j * angle)

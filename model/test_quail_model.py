@@ -278,14 +278,64 @@ COMBINE_ANSWERS = [
 
 
 def check_combine(answers):
-    sums = np.zeros((2, 1, len(answers), 2), dtype=np.int64)
+    # each answer at an even phase, and at the odd phase above it with E5b negated
+    sums = np.zeros((2, 1, 2 * len(answers), 2), dtype=np.int64)
     for q, (a, b, _, _) in enumerate(answers):
-        sums[0, 0, q] = (a, -a)
-        sums[1, 0, q] = (b, -b)
+        sums[0, 0, 2 * q] = (a, -a)
+        sums[1, 0, 2 * q] = (b, -b)
+        sums[0, 0, 2 * q + 1] = (a, -a)
+        sums[1, 0, 2 * q + 1] = (-b, b)
     for q, (a, b, shift, expected) in enumerate(answers):
         x = model.combine(sums, shift)
-        assert x[0][q][0] == expected, (a, b, shift)
-        assert x[0][q][1] == max(-128, min(127, (-a - b) >> shift)), (a, b, shift)
+        for phase in (2 * q, 2 * q + 1):
+            assert x[0][phase][0] == expected, (a, b, shift, phase)
+            assert x[0][phase][1] == max(-128, min(127, (-a - b) >> shift)), (a, b, shift, phase)
+
+
+# sideband join on one delayed E5 signal
+
+def joined_power(phase, join):
+    lanes = 24
+    cfg = {'START_COUNT': 101, 'BLOCK_LEN': 64, 'CODE_START': 700, 'PRN_A': 0x1357, 'PRN_B': 0x2468,
+           'SEC_A': 0x3C3C3, 'SEC_B': 0xC3C3C}
+    code_phase = synthesis.code_phase_for(cfg, lanes, phase)
+    cfg.update(synthesis.sideband_phases(cfg, code_phase, phase))
+    samples = synthesis.synthesize(cfg, lanes, 101 + 128 * 64, code_phase, amplitude=3.0, noise=0.0, seed=4)
+    sums = model.lane_sum_array(cfg, lanes, samples[101:])
+    joined = join(sums).astype(np.float64)
+    return np.hypot(joined[..., 0], joined[..., 1]).sum(axis=0)
+
+
+def spec_join(sums):
+    return model.combine_array(sums, 5)
+
+
+def check_join(phase, join):
+    power = joined_power(phase, join)
+    assert power.argmax() == phase
+    assert power[phase] > 1.5 * np.delete(power, phase).max()
+
+
+@pytest.mark.parametrize('phase', [12, 13])
+def test_join_adds_sidebands_at_even_and_odd_phases(phase):
+    check_join(phase, spec_join)
+
+
+def test_join_catches_plain_sum_at_odd_phase():
+    with pytest.raises(AssertionError):
+        check_join(13, lambda sums: np.clip((sums[0] + sums[1]) >> 5, -128, 127))
+
+
+def test_carrier_start_phase():
+    assert model.carrier_index(0, 0, 4, 0xC7).tolist() == [0xC7 >> 2] * 4
+    cfg = {'CARR_PHASE_B': 0x40}
+    samples = [0x0100] * 4
+    assert model.wipe(cfg, samples)[0][2:] == (0, -7)
+
+
+def test_carrier_start_phase_catches_phase_on_other_sideband():
+    with pytest.raises(AssertionError):
+        assert model.wipe({'CARR_PHASE_A': 0x40}, [0x0100] * 4)[0][2:] == (0, -7)
 
 
 def test_combine_saturates():
@@ -539,6 +589,7 @@ def planted_dwell(prn=None):
            'PRN_A': 0x0ACE, 'PRN_B': 0x1BAD, 'SEC_A': 0x1234567, 'SEC_B': 0x7654321,
            'CARR_FREQ_A': 0x2000_0000, 'CARR_FREQ_B': 0xE000_0000,
            'DRIFT_STEP': [0, 250, 0], 'CHIRP_RATE': [0, 0, 7000]}
+    cfg.update(synthesis.sideband_phases(cfg, synthesis.code_phase_for(cfg, lanes, 44), 44))
     rate = synthesis.rate_for_chirp(7000, 64)
     samples = synthesis.synthesize(cfg, lanes, 2800 + 8192, synthesis.code_phase_for(cfg, lanes, 44),
                                    doppler=synthesis.bin_frequency(77, 64, rate), rate=rate,
@@ -599,7 +650,8 @@ def reference_dwell(cfg, samples, lanes):
     chip, sec_index = model.arm_target(c, lanes)
     accumulator = 0
     delay_line = {'a': [0] * phases, 'b': [0] * phases}
-    carrier = {b: [0, c['CARR_FREQ_' + b.upper()] << 24, model.signed(c['CARR_RATE_' + b.upper()], 24)] for b in 'ab'}
+    carrier = {b: [c['CARR_PHASE_' + b.upper()] << 48, c['CARR_FREQ_' + b.upper()] << 24,
+                   model.signed(c['CARR_RATE_' + b.upper()], 24)] for b in 'ab'}
     sums = [[[[0, 0] for _ in range(phases)] for _ in range(128)] for _ in range(2)]
 
     first = c['START_COUNT'] - phases
@@ -634,7 +686,8 @@ def reference_dwell(cfg, samples, lanes):
                 block[q][1] = model.signed(block[q][1] + w_q * sign, 24)
 
     shift = c['COMBINE_SHIFT']
-    x = [[tuple(max(-128, min(127, (sums[0][k][q][part] + sums[1][k][q][part]) >> shift)) for part in (0, 1))
+    x = [[tuple(max(-128, min(127, (sums[0][k][q][part] + (-1) ** q * sums[1][k][q][part]) >> shift))
+                for part in (0, 1))
           for q in range(phases)] for k in range(128)]
     banks = model.bank_image(x, lanes)
 
@@ -665,6 +718,7 @@ def reference_case():
     cfg = {'START_COUNT': 300, 'BLOCK_LEN': 64, 'CODE_START': 10220, 'CODE_START_SEC': 99, 'COMBINE_SHIFT': 2,
            'CODE_FREQ': 0x8123_4567, 'PRN_A': 0x0F0F, 'PRN_B': 0x3C3C, 'SEC_A': (1 << 100) - 3, 'SEC_B': 0x1234,
            'CARR_FREQ_A': 0x0765_4321, 'CARR_RATE_A': 0x800000, 'CARR_FREQ_B': 0xF000_0001, 'CARR_RATE_B': 0x7FFFFF,
+           'CARR_PHASE_A': 0x9D, 'CARR_PHASE_B': 0x42,
            'DRIFT_STEP': [-700 & 0xFFFF, 0, 2000], 'CHIRP_RATE': [0x00FFFF, 0, 0xF00000]}
     rng = np.random.default_rng(21)
     samples = rng.integers(0, 1 << 16, size=300 + 128 * 64).tolist()

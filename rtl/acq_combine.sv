@@ -89,14 +89,21 @@ module acq_combine #(
     end
   end
 
-  // sideband join, (2l,a) + (2l,b) and (2l+1,a) + (2l+1,b)
+  // sideband join, (2l,a) + (2l,b) and (2l+1,a) - (2l+1,b)
+  // The E5b carrier turns by 1.5 cycles against E5a for each half-chip of delay, so the sidebands
+  // of a satellite at an odd phase arrive in antiphase and E5b is subtracted there.
   always_ff @(posedge clk) begin
     if (dump_valid & !dump_word[0]) begin
       held_i <= dump_i;
       held_q <= dump_q;
     end
-    sum_i <= {held_i[23], held_i} + {dump_i[23], dump_i};
-    sum_q <= {held_q[23], held_q} + {dump_q[23], dump_q};
+    if (dump_word[1]) begin
+      sum_i <= {held_i[23], held_i} - {dump_i[23], dump_i};
+      sum_q <= {held_q[23], held_q} - {dump_q[23], dump_q};
+    end else begin
+      sum_i <= {held_i[23], held_i} + {dump_i[23], dump_i};
+      sum_q <= {held_q[23], held_q} + {dump_q[23], dump_q};
+    end
     sum_upper <= dump_word[1];
     sum_lane <= dump_word[LANE_BITS+1:2];
     sum_last <= dump_last;

@@ -36,6 +36,8 @@ module acq_reg_file #(
   output logic [99:0]      cfg_sec_a,
   output logic [99:0]      cfg_sec_b,
   output logic [4:0]       cfg_combine_shift,
+  output logic [7:0]       cfg_carr_phase_a,
+  output logic [7:0]       cfg_carr_phase_b,
   output logic [31:0]      cfg_carr_freq_a,
   output logic [23:0]      cfg_carr_rate_a,
   output logic [31:0]      cfg_carr_freq_b,
@@ -56,6 +58,7 @@ module acq_reg_file #(
   localparam logic [5:0] PRN_A = 6'h08;
   localparam logic [5:0] PRN_B = 6'h09;
   localparam logic [5:0] COMBINE_SHIFT = 6'h0A;
+  localparam logic [5:0] CARR_PHASE = 6'h0B;
   localparam logic [5:0] SEC_A0 = 6'h0C;
   localparam logic [5:0] SEC_A1 = 6'h0D;
   localparam logic [5:0] SEC_A2 = 6'h0E;
@@ -87,7 +90,7 @@ module acq_reg_file #(
   localparam logic [5:0] BEST_MAG3 = 6'h2A;
   localparam logic [5:0] BEST_CELL3 = 6'h2B;
 
-  localparam logic [7:0] VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h02;
   localparam logic [16:0] BLOCK_LEN_MIN = 17'd64;
   localparam logic [13:0] CHIP_MAX = 14'd10229;
   localparam logic [6:0] SECONDARY_MAX = 7'd99;
@@ -121,7 +124,7 @@ module acq_reg_file #(
 
   always_comb begin
     case (word)
-      START_COUNT, BLOCK_LEN, CODE_START, CODE_FREQ, PRN_A, PRN_B, COMBINE_SHIFT,
+      START_COUNT, BLOCK_LEN, CODE_START, CODE_FREQ, PRN_A, PRN_B, COMBINE_SHIFT, CARR_PHASE,
       SEC_A0, SEC_A1, SEC_A2, SEC_A3, SEC_B0, SEC_B1, SEC_B2, SEC_B3,
       CARR_FREQ_A, CARR_RATE_A, CARR_FREQ_B, CARR_RATE_B,
       DRIFT_STEP0, DRIFT_STEP1, DRIFT_STEP2, CHIRP_RATE0, CHIRP_RATE1, CHIRP_RATE2: config_word = 1'b1;
@@ -188,6 +191,8 @@ module acq_reg_file #(
       cfg_prn_a <= 14'h3FFF;
       cfg_prn_b <= 14'h3FFF;
       cfg_combine_shift <= 5'd8;
+      cfg_carr_phase_a <= '0;
+      cfg_carr_phase_b <= '0;
       cfg_sec_a <= '0;
       cfg_sec_b <= '0;
       cfg_carr_freq_a <= '0;
@@ -208,6 +213,10 @@ module acq_reg_file #(
         PRN_A: cfg_prn_a <= access_wdata[13:0];
         PRN_B: cfg_prn_b <= access_wdata[13:0];
         COMBINE_SHIFT: cfg_combine_shift <= access_wdata[4:0];
+        CARR_PHASE: begin
+          cfg_carr_phase_a <= access_wdata[7:0];
+          cfg_carr_phase_b <= access_wdata[15:8];
+        end
         SEC_A0: cfg_sec_a[31:0] <= access_wdata;
         SEC_A1: cfg_sec_a[63:32] <= access_wdata;
         SEC_A2: cfg_sec_a[95:64] <= access_wdata;
@@ -246,6 +255,7 @@ module acq_reg_file #(
         PRN_A: access_rdata = {18'b0, cfg_prn_a};
         PRN_B: access_rdata = {18'b0, cfg_prn_b};
         COMBINE_SHIFT: access_rdata = {27'b0, cfg_combine_shift};
+        CARR_PHASE: access_rdata = {16'b0, cfg_carr_phase_b, cfg_carr_phase_a};
         SEC_A0: access_rdata = cfg_sec_a[31:0];
         SEC_A1: access_rdata = cfg_sec_a[63:32];
         SEC_A2: access_rdata = cfg_sec_a[95:64];

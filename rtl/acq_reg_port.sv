@@ -1,6 +1,7 @@
 module acq_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_port_rst_n,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
 
@@ -114,7 +115,7 @@ module acq_reg_port (
 
   // cpu acknowledge and read data
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_port_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else if (cross_request & !smp_alive_synced) begin

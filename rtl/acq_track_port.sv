@@ -1,6 +1,7 @@
 module acq_track_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   input  logic [15:0] trk_sample,
   input  logic        trk_sample_valid,
@@ -61,7 +62,7 @@ module acq_track_port (
   assign handoff_hold = trk_handoff_valid & !handoff_load & !handoff_withdraw;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       trk_handoff_valid <= 1'b0;
       trk_handoff <= '0;
     end else begin

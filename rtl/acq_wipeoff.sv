@@ -9,6 +9,8 @@ module acq_wipeoff (
   input  logic [23:0] cfg_carr_rate_a,
   input  logic [31:0] cfg_carr_freq_b,
   input  logic [23:0] cfg_carr_rate_b,
+  input  logic [7:0]  cfg_carr_phase_a,
+  input  logic [7:0]  cfg_carr_phase_b,
   output logic [7:0]  wipe_a_i,
   output logic [7:0]  wipe_a_q,
   output logic [7:0]  wipe_b_i,
@@ -88,12 +90,14 @@ module acq_wipeoff (
   logic              advance;
   logic [1:0][31:0]  carrier_freq;
   logic [1:0][23:0]  carrier_rate;
+  logic [1:0][7:0]   carrier_phase;
   logic [1:0][7:0]   sample_pair;
   logic [1:0][7:0]   wipe_i;
   logic [1:0][7:0]   wipe_q;
 
   assign carrier_freq = {cfg_carr_freq_b, cfg_carr_freq_a};
   assign carrier_rate = {cfg_carr_rate_b, cfg_carr_rate_a};
+  assign carrier_phase = {cfg_carr_phase_b, cfg_carr_phase_a};
   assign sample_pair = {sample_data[15:8], sample_data[7:0]};
 
   // the NCOs advance one cycle after the mix of each record sample
@@ -118,7 +122,7 @@ module acq_wipeoff (
     // carrier NCO
     always_ff @(posedge clk) begin
       if (nco_load) begin
-        phase <= '0;
+        phase <= {carrier_phase[b], 48'd0};
         freq <= {carrier_freq[b], 24'd0};
       end else if (advance) begin
         phase <= phase + freq;
@@ -129,7 +133,7 @@ module acq_wipeoff (
     // table value for the next sample
     always_ff @(posedge clk) begin
       if (nco_load) begin
-        {table_cos, table_sin} <= carrier_table(6'd0);
+        {table_cos, table_sin} <= carrier_table(carrier_phase[b][7:2]);
       end else begin
         {table_cos, table_sin} <= carrier_table(phase[55:50]);
       end

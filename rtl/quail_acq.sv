@@ -29,13 +29,16 @@ module quail_acq #(
   assign scan_out = '0;
 
   // resets
+  logic smp_port_rst_n;
   logic smp_rst_sync_n;
+  logic reg_port_rst_n;
   logic reg_rst_sync_n;
 
   acq_reset_sync u_smp_reset_sync (
     .clk       (smp_clk),
     .rst_n     (smp_rst_n),
     .scan_mode (scan_mode),
+    .port_rst_n(smp_port_rst_n),
     .rst_sync_n(smp_rst_sync_n)
   );
 
@@ -43,6 +46,7 @@ module quail_acq #(
     .clk       (reg_clk),
     .rst_n     (reg_rst_n),
     .scan_mode (scan_mode),
+    .port_rst_n(reg_port_rst_n),
     .rst_sync_n(reg_rst_sync_n)
   );
 
@@ -57,6 +61,8 @@ module quail_acq #(
   logic [99:0]       cfg_sec_a;
   logic [99:0]       cfg_sec_b;
   logic [4:0]        cfg_combine_shift;
+  logic [7:0]        cfg_carr_phase_a;
+  logic [7:0]        cfg_carr_phase_b;
   logic [31:0]       cfg_carr_freq_a;
   logic [23:0]       cfg_carr_rate_a;
   logic [31:0]       cfg_carr_freq_b;
@@ -157,21 +163,22 @@ module quail_acq #(
 
   // register port
   acq_reg_port u_reg_port (
-    .reg_clk      (reg_clk),
-    .reg_rst_n    (reg_rst_sync_n),
-    .smp_clk      (smp_clk),
-    .smp_rst_n    (smp_rst_sync_n),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .access_valid (access_valid),
-    .access_write (access_write),
-    .access_addr  (access_addr),
-    .access_wdata (access_wdata),
-    .access_rdata (access_rdata)
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_sync_n),
+    .reg_port_rst_n(reg_port_rst_n),
+    .smp_clk       (smp_clk),
+    .smp_rst_n     (smp_rst_sync_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .access_valid  (access_valid),
+    .access_write  (access_write),
+    .access_addr   (access_addr),
+    .access_wdata  (access_wdata),
+    .access_rdata  (access_rdata)
   );
 
   acq_reg_file #(.LANES(LANES)) u_reg_file (
@@ -207,6 +214,8 @@ module quail_acq #(
     .cfg_sec_a        (cfg_sec_a),
     .cfg_sec_b        (cfg_sec_b),
     .cfg_combine_shift(cfg_combine_shift),
+    .cfg_carr_phase_a (cfg_carr_phase_a),
+    .cfg_carr_phase_b (cfg_carr_phase_b),
     .cfg_carr_freq_a  (cfg_carr_freq_a),
     .cfg_carr_rate_a  (cfg_carr_rate_a),
     .cfg_carr_freq_b  (cfg_carr_freq_b),
@@ -255,6 +264,7 @@ module quail_acq #(
   acq_track_port u_track_port (
     .clk               (smp_clk),
     .rst_n             (smp_rst_sync_n),
+    .port_rst_n        (smp_port_rst_n),
     .trk_sample        (trk_sample),
     .trk_sample_valid  (trk_sample_valid),
     .trk_handoff       (trk_handoff),
@@ -272,20 +282,22 @@ module quail_acq #(
 
   // correlation front end
   acq_wipeoff u_wipeoff (
-    .clk            (smp_clk),
-    .rst_n          (smp_rst_sync_n),
-    .sample_data    (sample_data),
-    .sample_use     (sample_use),
-    .sample_record  (sample_record),
-    .nco_load       (nco_load),
-    .cfg_carr_freq_a(cfg_carr_freq_a),
-    .cfg_carr_rate_a(cfg_carr_rate_a),
-    .cfg_carr_freq_b(cfg_carr_freq_b),
-    .cfg_carr_rate_b(cfg_carr_rate_b),
-    .wipe_a_i       (wipe_a_i),
-    .wipe_a_q       (wipe_a_q),
-    .wipe_b_i       (wipe_b_i),
-    .wipe_b_q       (wipe_b_q)
+    .clk             (smp_clk),
+    .rst_n           (smp_rst_sync_n),
+    .sample_data     (sample_data),
+    .sample_use      (sample_use),
+    .sample_record   (sample_record),
+    .nco_load        (nco_load),
+    .cfg_carr_freq_a (cfg_carr_freq_a),
+    .cfg_carr_rate_a (cfg_carr_rate_a),
+    .cfg_carr_freq_b (cfg_carr_freq_b),
+    .cfg_carr_rate_b (cfg_carr_rate_b),
+    .cfg_carr_phase_a(cfg_carr_phase_a),
+    .cfg_carr_phase_b(cfg_carr_phase_b),
+    .wipe_a_i        (wipe_a_i),
+    .wipe_a_q        (wipe_a_q),
+    .wipe_b_i        (wipe_b_i),
+    .wipe_b_q        (wipe_b_q)
   );
 
   acq_code #(.LANES(LANES)) u_code (

@@ -1,10 +1,12 @@
 Quail-ACQ design review
 =======================
 
-The implementation plan was reviewed once before design work, against the requirements alone, by
-reviewers who had no part in it. Each finding came with a failing case. The plan and this
-specification were corrected for each. The table records the findings, their fixes, and the test or
-run that covers each. A test named here that has not passed yet stands in the pending list.
+The implementation plan was reviewed before design work, against the requirements alone, by
+reviewers who had no part in it (R1 to R9). A second reading of the plan against the requirements,
+after the first layout, gave R10 to R14; nothing was run for it. Each finding came with a failing
+case. The plan and this specification were corrected for each. The table records the findings,
+their fixes, and the test or run that covers each. A test named here that has not passed yet stands
+in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +101,56 @@ run that covers each. A test named here that has not passed yet stands in the pe
      - The utilization figure of the floorplan check on the placed design (44.5% routed), and the
        placed timing of the dechirp multiply (+0.44 ns) and the FFT butterfly (+0.92 ns) at ss
        (``make review-paths``).
+   * - R10
+     - The plan joined the sidebands as E5a plus E5b. The E5b carrier turns 1.5 cycles against E5a
+       for each half-chip of delay, so with the sidebands in phase at one code phase a satellite at
+       the next phase reached the combine unit as S and -S and cancelled in every block. A model
+       that gave both sidebands one common phase agreed with the RTL and hid it.
+     - high
+     - E5b is subtracted at odd phases, and CARR_PHASE gives each carrier NCO a start phase, so
+       the CPU can put the sidebands in phase at phase 0 of the window. The model delays one
+       composite E5 signal. The loss left for a fraction of a half-chip and for code drift is
+       stated in the specification.
+     - Model tests of the join at an even and an odd phase, with a plain sum as the failing twin.
+       Every bench dwell compares against cases made from the composite signal, with satellites
+       at odd phases (37, 33, 5) and even ones.
+   * - R11
+     - The power figure came from a workload whose lanes were idle in the search that made up
+       most of it, while in use the lanes record for 512 ms of every dwell. Their switching power
+       was understated about sevenfold, so the 2% drop limit could pass while the drop in
+       recording exceeded it.
+     - medium
+     - The workload records without gaps at the full sample rate from noise-like samples, and
+       marks the record and the search. Power and static drop are taken over each window, and
+       the limit holds for both.
+     - Sign-off's power and drop checks over the record window, and the same checks over the
+       search window.
+   * - R12
+     - With a synchronized reset reaching the sample side late, the sample side could leave reset
+       while the CPU's request was still high, take it for a new rising edge and repeat an access
+       that had been acknowledged, such as START.
+     - high
+     - Already handled by the fix of R3: the request synchronizer and its edge detector start high
+       after a reset, so a request raised before the reset ended is never taken.
+     - Bench run ``test=reset_ack``, which pulses ``smp_rst_n`` for one sample period at fine
+       steps around the acknowledge of a START, a write and a read.
+   * - R13
+     - The port output registers were cleared synchronously, but by a reset asserted
+       asynchronously. A reset falling just before an edge could clear part of a handoff word and
+       not its valid bit, and the tracking bank would take the broken word. Simulation clears
+       every bit on one edge and static timing cannot bound the path, so neither showed it.
+     - medium
+     - Each reset is captured asynchronously but asserted and released on clock edges. The port
+       registers clear from the first clocked stage, and the logic behind them one edge later.
+     - The reset-order timing check (``make check-reset-order``): in the functional mode a reset
+       pin reaches only the flops of its own synchronizer.
+   * - R14
+     - The plan did not say how ``reg_req`` separates accesses. A CPU that kept the request high
+       and a block that took a request still high after the acknowledge would each be right by
+       one reading and still repeat an access together.
+     - medium
+     - Already stated in the interface document as a four-phase handshake. It now says that a
+       request still high after ``reg_ack`` is not a new access, that ``reg_ack`` stays high until
+       the request is seen low, and that a reset counts as low.
+     - Bench run ``test=handshake``: a fast CPU, a slow CPU that changes address and data while
+       the request stays high, and a request held across a register-domain reset.

@@ -87,6 +87,11 @@ with the read data on ``reg_rdata``, and lowers it after it sees ``reg_req`` low
 be raised once ``reg_ack`` is low. ``reg_rdata`` is 0 for writes and holds its value while
 ``reg_ack`` is low.
 
+One access ends and the next begins only through a low ``reg_req``. A request that stays high after
+``reg_ack`` is not a new access, whatever happens to the address and data, and ``reg_ack`` stays high
+until the request is seen low. The block starts an access only after it has seen the registered
+request low since the last acknowledge, and a reset of the register domain counts as low.
+
 Every access crosses into the sample domain, where it is performed. The pins are registered on
 ``reg_clk``. A register-side state machine raises the crossing request once for each CPU access,
 with address, data and write flag held stable in registers, and lowers it when it has taken the
@@ -112,7 +117,7 @@ were. Clamping applies to the field after the unused bits are dropped.
 =======  ==============  ======  =============  ==============================================
 address  name            access  reset          content
 =======  ==============  ======  =============  ==============================================
-0x000    ID              RO      see text       31:16 0x5141, 15:8 ``LANES``, 7:0 version 1
+0x000    ID              RO      see text       31:16 0x5141, 15:8 ``LANES``, 7:0 version 2
 0x004    CONTROL         WO      0              bit 0 START, bit 1 ABORT; reads as 0
 0x008    STATUS          RO/W1C  0              see below
 0x00C    SAMPLE_COUNT    RO      0              port count of the next sample to be accepted
@@ -123,6 +128,7 @@ address  name            access  reset          content
 0x020    PRN_A           RW      0x3FFF         13:0 E5a-Q register 2 start value
 0x024    PRN_B           RW      0x3FFF         13:0 E5b-Q register 2 start value
 0x028    COMBINE_SHIFT   RW      8              4:0 combine shift ``h``
+0x02C    CARR_PHASE      RW      0              7:0 E5a and 15:8 E5b carrier start phase, 2^-8 cycle
 0x030    SEC_A0..SEC_A3  RW      0              E5a-Q secondary chips 0 to 99 (0x030, 0x034, 0x038, 0x03C; word 3 bits 3:0)
 0x040    SEC_B0..SEC_B3  RW      0              E5b-Q secondary chips (0x040 to 0x04C)
 0x050    CARR_FREQ_A     RW      0              E5a carrier frequency, 2^-32 cycle a sample
@@ -188,8 +194,10 @@ A reset of the sample domain alone (``smp_rst_n`` low, ``reg_rst_n`` high):
 
 - aborts any dwell and returns every sample-domain register to its reset value, the register file
   included;
-- clears ``trk_handoff_valid`` and ``trk_handoff`` at the next ``smp_clk`` edge (they are cleared
-  synchronously, so they change only on clock edges) and accepts no sample strobe while it lasts;
+- clears ``trk_handoff_valid`` and ``trk_handoff`` together on the second ``smp_clk`` edge after
+  ``smp_rst_n`` falls (they are cleared synchronously, so they change only on clock edges), and
+  accepts no sample strobe from that edge until the reset ends. A word that is taken before that
+  edge is taken whole;
 - holds off any register-port acknowledge until it ends. The register side sees the sample domain
   in reset through a synchronizer and waits before it raises a new crossing request;
 - completes an access that is in flight, if its crossing request is outstanding when the register
@@ -203,8 +211,8 @@ is released, so that the register side sees even the shortest reset.
 
 A reset of the register domain alone (``reg_rst_n`` low, ``smp_rst_n`` high):
 
-- clears ``reg_ack`` and ``reg_rdata`` at the next ``reg_clk`` edge after the synchronized reset
-  asserts (synchronously), the held read data and the request state;
+- clears ``reg_ack`` and ``reg_rdata`` together on the second ``reg_clk`` edge after ``reg_rst_n``
+  falls (synchronously), and the request state one edge later;
 - leaves the sample domain, the dwell and the register file as they are;
 - takes effect on an access in flight as follows. If the sample side has captured the request
   before the register side's request fell, the access is performed once. Otherwise it is not

@@ -35,10 +35,37 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
+# reset order: with scan_mode low, each reset pin reaches the flops of its own synchronizer
+# and nothing else
+RESET_ORDER_DIR = $(BUILD)/checks/reset_order
+RESET_ORDER_CHECK = CHECK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CHECK_NETLIST=$(1) CHECK_REPORT=$(2) \
+	sta -no_init -no_splash -exit flow/check_reset_order.tcl
+
+.PHONY: check-reset-order check-reset-order-fails
+check-reset-order: $(BUILD)/synth/quail_acq.v $(SRAM_LIBS)
+	@mkdir -p $(RESET_ORDER_DIR)
+	@$(call RESET_ORDER_CHECK,$<,$(RESET_ORDER_DIR)/endpoints.txt) > $(RESET_ORDER_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(RESET_ORDER_DIR)/check.log; exit $$status
+
+# a netlist whose sample domain keeps the old synchronizer must fail on its two port-side
+# flops, reached through the synchronizer's clear arc, while its register domain passes
+RESET_ORDER_BAD := tests/cases/reset_order_bad.v
+check-reset-order-fails: $(RESET_ORDER_BAD) $(SRAM_LIBS)
+	@mkdir -p $(RESET_ORDER_DIR)
+	@if $(call RESET_ORDER_CHECK,$<,$(RESET_ORDER_DIR)/bad_endpoints.txt) > $(RESET_ORDER_DIR)/bad.log 2>&1; then \
+	  echo "check-reset-order passed a netlist whose reset pin reaches a port register"; exit 1; fi
+	@grep -q '^FAIL: smp_rst_n reaches 2 endpoints outside u_smp_reset_sync' $(RESET_ORDER_DIR)/bad.log
+	@grep -qF '  u_track_port.trk_handoff_valid$$_DFF_P_/D' $(RESET_ORDER_DIR)/bad.log
+	@grep -qF '  u_track_port.handoff_taken$$_DFF_PN0_/RESET_B' $(RESET_ORDER_DIR)/bad.log
+	@grep -qF 'second_stage$$_DFF_PN0_/RESET_B > u_smp_reset_sync.second_stage$$_DFF_PN0_/Q' $(RESET_ORDER_DIR)/bad.log
+	@! grep -q '^FAIL: reg_rst_n' $(RESET_ORDER_DIR)/bad.log
+	@grep -q ': FAIL$$' $(RESET_ORDER_DIR)/bad.log
+	@echo "check-reset-order failed the old synchronizer on its port register and reset, through the clear arc"
+
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model-test function bench-lanes24 bench-four-state check-latency check-latency-fails \
-	ci-flow ci-flow-fails equivalence-flow early check-floorplan check-floorplan-fails \
-	check-scan check-scan-fails
+	ci-flow ci-flow-fails check-reset-order check-reset-order-fails equivalence-flow early \
+	check-floorplan check-floorplan-fails check-scan check-scan-fails
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -56,6 +83,9 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	@fail=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || fail=$$((fail+1)); \
+	echo "signoff: power and drop over the search window"; \
+	signoff run $(SIGNOFF_CONFIG) -D window=search --only power,ir -j $(THREADS) --out $(BUILD)/signoff/search \
+	  || fail=$$((fail+1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/pnr/6_final.v || { fail=$$((fail+1)); echo "signoff: $$check failed"; }; \

@@ -1,5 +1,5 @@
 # the tools every check needs, with the kit and the flow scripts
-REQUIRED_TOOLS := make python3 yosys verilator openroad klayout signoff gatesyn laypnr eqcheck poppy
+REQUIRED_TOOLS := make python3 yosys verilator openroad sta klayout signoff gatesyn laypnr eqcheck poppy
 
 .PHONY: tools-present
 tools-present:

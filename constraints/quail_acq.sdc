@@ -133,11 +133,11 @@ if {$hold_test_controls} {
 }
 
 # resets
-# smp_rst_n is asserted asynchronously and released through a two-flop synchronizer, so its path only has to settle within one sample period
+# smp_rst_n reaches only the clears of its synchronizer, which re-times it on smp_clk before any other flop, so its path only has to settle within one sample period
 set_max_delay $smp_period -ignore_clock_latency -from [get_ports smp_rst_n]
 # the synchronizer, not a hold check, decides when the release of smp_rst_n is seen
 set_false_path -hold -from [get_ports smp_rst_n]
-# reg_rst_n is asserted asynchronously and released through a two-flop synchronizer, so its path only has to settle within one register period
+# reg_rst_n reaches only the clears of its synchronizer, which re-times it on reg_clk before any other flop, so its path only has to settle within one register period
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # the synchronizer, not a hold check, decides when the release of reg_rst_n is seen
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -17,9 +17,15 @@ name = "shift"
 sdc = ["constraints/quail_acq.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# power from the sustained workload of the testbench
+# power from the sustained workload of the testbench, over its record (the default) or its
+# search: make signoff also runs power and drop with -D window=search
+[vars]
+window = "record"
+
 [power]
 workload = "test=workload"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # memories
 [[macro]]
@@ -52,13 +58,13 @@ reason = "Register addresses are byte addresses of 32-bit registers, so the regi
 scheme = "reset"
 from = ["smp_rst_n"]
 modes = ["func"]
-reason = "The sample-domain reset is asserted asynchronously and released through its own two-flop synchronizer."
+reason = "The sample-domain reset pin is captured by two flops with an asynchronous clear, and two plain flops behind them assert and release the domain reset on smp_clk edges."
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "The register-domain reset is asserted asynchronously and released through its own two-flop synchronizer."
+reason = "The register-domain reset pin is captured by two flops with an asynchronous clear, and two plain flops behind them assert and release the domain reset on reg_clk edges."
 
 [[crossing]]
 scheme = "other"

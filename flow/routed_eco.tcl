@@ -157,6 +157,17 @@ foreach leaf $slow_leaves {
   $clone setLocation {*}[centroid $moved]
   $clone setPlacementStatus PLACED
   utl::info FLW 973 "$name split into [llength $kept] and [llength $moved] sinks"
+
+  # The parent now drives two leaves, which a buf_1 or buf_2 of the tree cannot: one of them,
+  # left as it was, gave its leaves 2.3 ns of slew at ss. A weak parent buffer is upsized.
+  set parent_pin [lindex [lmap iterm [$input_net getITerms] { if { ![$iterm isOutputSignal] } continue; set iterm }] 0]
+  set parent [$parent_pin getInst]
+  set parent_master [[$parent getMaster] getName]
+  if { [regexp {__(clk)?buf_([0-9]+)$} $parent_master -> clock strength] && $strength < 4 } {
+    unset_dont_touch [get_cells [$parent getName]]
+    replace_cell [get_cells [$parent getName]] [get_lib_cells */$::env(ECO_PARENT_CELL)]
+    utl::info FLW 975 "[$parent getName] upsized from $parent_master to $::env(ECO_PARENT_CELL)"
+  }
 }
 if { $setup_before < 0 || $hold_before < 0 } {
   repair_timing_helper

@@ -97,8 +97,8 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 	do-3_1_place_gp_skip_io do-3_2_place_iop))
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
-$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/before_legalize.tcl flow/clock_trunk.tcl,\
-	MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL,\
+$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_trunk.tcl,\
+	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
@@ -109,7 +109,7 @@ $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.t
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/before_legalize.tcl,\
 	POST_DENSITY_FILL_TCL ECO_FILL_CELLS ECO_RC_SLOW ECO_RC_FAST ECO_VIA_OHMS ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_SLEW MACRO_HALO,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_SLEW ECO_PARENT_CELL MACRO_HALO,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb

@@ -43,7 +43,9 @@
       "+test=start",
       "+test=b2b",
       "+test=drift",
-      "+test=regs +seed=5"
+      "+test=regs +seed=5",
+      "+test=reset_ack +seed=5",
+      "+test=handshake +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,8 @@ module quail_acq_tb;
   localparam logic [15:0] ADDR_CODE_START    = 16'h018;
   localparam logic [15:0] ADDR_CODE_FREQ     = 16'h01C;
   localparam logic [15:0] ADDR_PRN_A         = 16'h020;
+  localparam logic [15:0] ADDR_PRN_B         = 16'h024;
+  localparam logic [15:0] ADDR_CARR_PHASE    = 16'h02C;
   localparam logic [15:0] ADDR_NOISE_FLOOR   = 16'h080;
   localparam logic [15:0] ADDR_METRIC        = 16'h084;
   localparam logic [15:0] ADDR_HANDOFF_LO    = 16'h088;
@@ -35,6 +37,8 @@ module quail_acq_tb;
   localparam int PHASE_RECORD = 4;
   localparam int PHASE_SEARCH = 5;
   localparam int PHASE_REPORT = 7;
+
+  localparam logic [7:0] ID_VERSION = 8'd2;
 
   localparam int REG_TIMEOUT = 400;
   localparam int SAMPLE_WORDS = 65536;
@@ -151,6 +155,7 @@ module quail_acq_tb;
   int reg_resets = 0;
   int smp_quiet = 0;
   int reg_quiet = 0;
+  int reg_reset_edges = 1000;
 
   always @(negedge smp_rst_n) begin
     smp_quiet = 0;
@@ -159,24 +164,25 @@ module quail_acq_tb;
   always @(negedge reg_rst_n) begin
     reg_resets++;
     reg_quiet = 0;
+    reg_reset_edges = 0;
   end
 
-  // port outputs are cleared by the first edge of a reset, and never between edges
+  // port outputs are cleared by the second edge of a reset, and never between edges
   always @(negedge smp_rst_n)
     if (checks_on) begin
-      @(posedge smp_clk);
+      repeat (2) @(posedge smp_clk);
       @(negedge smp_clk);
       assert (trk_handoff_valid === 1'b0 && trk_handoff === 64'h0)
-        else fail($sformatf("tracking outputs not cleared by the first smp_clk edge of a reset (valid %b, word %h)",
+        else fail($sformatf("tracking outputs not cleared by the second smp_clk edge of a reset (valid %b, word %h)",
                             trk_handoff_valid, trk_handoff));
     end
 
   always @(negedge reg_rst_n)
     if (checks_on) begin
-      @(posedge reg_clk);
+      repeat (2) @(posedge reg_clk);
       @(negedge reg_clk);
       assert (reg_ack === 1'b0 && reg_rdata === 32'h0)
-        else fail($sformatf("reg_ack and reg_rdata not cleared by the first reg_clk edge of a reset (ack %b, rdata %h)",
+        else fail($sformatf("reg_ack and reg_rdata not cleared by the second reg_clk edge of a reset (ack %b, rdata %h)",
                             reg_ack, reg_rdata));
     end
 
@@ -194,6 +200,7 @@ module quail_acq_tb;
   int          offers = 0;
   int          transfers = 0;
   longint      offer_cycle = 0;
+  realtime     offer_time = 0.0;
   logic [63:0] offered_word = '0;
   logic [63:0] taken_word = '0;
   bit          withdraw_allowed = 1'b0;
@@ -219,6 +226,7 @@ module quail_acq_tb;
       if (trk_handoff_valid === 1'b1 && !valid_before) begin
         offers++;
         offer_cycle = smp_cycles;
+        offer_time = $realtime - smp_period;
         offered_word = trk_handoff;
       end
       if (trk_handoff_valid === 1'b1 && trk_handoff_ready) begin
@@ -236,10 +244,22 @@ module quail_acq_tb;
   logic        ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
   int          acks_in_request = 0;
+  int          ack_count = 0;
+  int          request_count = 0;
+
+  always @(posedge reg_ack)
+    if (checks_on)
+      ack_count++;
+
+  always @(posedge reg_req)
+    if (checks_on)
+      request_count++;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n && reg_quiet < 1000)
       reg_quiet++;
+    if (reg_reset_edges < 1000)
+      reg_reset_edges++;
     if (checks_on) begin
       assert (!$isunknown(reg_ack)) else fail("reg_ack is unknown");
       if (reg_req && !req_before)
@@ -248,6 +268,8 @@ module quail_acq_tb;
         acks_in_request++;
         assert (req_before) else fail("reg_ack rose without a request");
         assert (acks_in_request == 1) else fail("second reg_ack for one request");
+        assert (reg_reset_edges < 2 || (reg_rst_n && reg_quiet > 6))
+          else fail("reg_ack rose during a register-domain reset or its hold-off");
       end
       if (reg_quiet > 3) begin
         if (!reg_ack && ack_before)
@@ -256,6 +278,10 @@ module quail_acq_tb;
           assert (reg_rdata === rdata_before) else fail("reg_rdata changed while reg_ack was low");
       end
     end
+    // a request still high when the reset ends is a new access, and the access before it is
+    // reported once, by the check above
+    if (reg_reset_edges == 2)
+      acks_in_request = 0;
     req_before = reg_req;
     ack_before = reg_ack;
     rdata_before = reg_rdata;
@@ -389,19 +415,19 @@ module quail_acq_tb;
   endtask
 
   // configuration registers: address, reset value and implemented bits
-  localparam int CONFIG_COUNT = 25;
+  localparam int CONFIG_COUNT = 26;
   logic [15:0] config_addr [CONFIG_COUNT] = '{
-    16'h010, 16'h014, 16'h018, 16'h01C, 16'h020, 16'h024, 16'h028,
+    16'h010, 16'h014, 16'h018, 16'h01C, 16'h020, 16'h024, 16'h028, 16'h02C,
     16'h030, 16'h034, 16'h038, 16'h03C, 16'h040, 16'h044, 16'h048, 16'h04C,
     16'h050, 16'h054, 16'h058, 16'h05C,
     16'h060, 16'h064, 16'h068, 16'h070, 16'h074, 16'h078};
   logic [31:0] config_reset [CONFIG_COUNT] = '{
-    32'h0, 32'd81840, 32'h0, 32'h8000_0000, 32'h3FFF, 32'h3FFF, 32'd8,
+    32'h0, 32'd81840, 32'h0, 32'h8000_0000, 32'h3FFF, 32'h3FFF, 32'd8, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0,
     32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
   logic [31:0] config_mask [CONFIG_COUNT] = '{
-    32'hFFFF_FFFF, 32'h0001_FFFF, 32'h007F_3FFF, 32'hFFFF_FFFF, 32'h3FFF, 32'h3FFF, 32'h1F,
+    32'hFFFF_FFFF, 32'h0001_FFFF, 32'h007F_3FFF, 32'hFFFF_FFFF, 32'h3FFF, 32'h3FFF, 32'h1F, 32'hFFFF,
     32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hF,
     32'hFFFF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF,
     32'hFFFF, 32'hFFFF, 32'hFFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF};
@@ -409,7 +435,7 @@ module quail_acq_tb;
 
   localparam int UNMAPPED_COUNT = 12;
   logic [15:0] unmapped_addr [UNMAPPED_COUNT] = '{
-    16'h02C, 16'h06C, 16'h07C, 16'h0B0, 16'h0B4, 16'h0FC,
+    16'h06C, 16'h07C, 16'h0B0, 16'h0B4, 16'h0B8, 16'h0FC,
     16'h100, 16'h110, 16'h810, 16'h1010, 16'h8010, 16'hFFFC};
 
   function automatic logic [31:0] stored_value(input logic [15:0] addr, input logic [31:0] value);
@@ -471,14 +497,14 @@ module quail_acq_tb;
   task automatic read_id();
     logic [31:0] id;
     reg_read32(ADDR_ID, id);
-    assert (id[31:16] == 16'h5141 && id[7:0] == 8'd1 && id[15:8] >= 24 && id[15:8] <= 32)
+    assert (id[31:16] == 16'h5141 && id[7:0] == ID_VERSION && id[15:8] >= 24 && id[15:8] <= 32)
       else fail($sformatf("ID reads 0x%08h", id));
     if (id[15:8] >= 24 && id[15:8] <= 32)
       lanes = id[15:8];
   endtask
 
   function automatic logic [31:0] id_value();
-    return {16'h5141, 8'(lanes), 8'd1};
+    return {16'h5141, 8'(lanes), ID_VERSION};
   endfunction
 
   // sample driver
@@ -637,7 +663,8 @@ module quail_acq_tb;
   endtask
 
   // dwell
-  longint search_cycle = -1;
+  longint  search_cycle = -1;
+  realtime search_time = 0.0;
 
   task automatic dwell_begin(input string name);
     load_case(name);
@@ -671,8 +698,10 @@ module quail_acq_tb;
         return;
       assert (status[2:0] >= phase_seen)
         else fail($sformatf("phase went back from %0d to %0d", phase_seen, status[2:0]));
-      if (status[2:0] == PHASE_SEARCH && search_cycle < 0)
+      if (status[2:0] == PHASE_SEARCH && search_cycle < 0) begin
         search_cycle = asked;
+        search_time = $realtime;
+      end
       if (status[2:0] > phase_seen)
         phase_seen = status[2:0];
       if (smp_cycles > deadline) begin
@@ -750,18 +779,58 @@ module quail_acq_tb;
     dwell_finish();
   endtask
 
+  // time of the smp_clk edge that accepts the sample with this port count
+  task automatic wait_accepted(input longint count, output realtime at, output longint cycle);
+    while (port_count <= count)
+      @(posedge smp_clk);
+    at = $realtime;
+    cycle = smp_cycles;
+  endtask
+
   task automatic test_workload();
     longint cycles;
+    longint first;
+    longint last;
+    longint first_cycle;
+    longint last_cycle;
+    realtime record_start;
+    realtime record_end;
     reset_both();
     read_id();
     dwell_begin(case_name == "" ? "workload" : case_name);
-    dwell_finish();
+
+    // record window from the start count and block length
+    first = config_shadow[0];
+    last = first + 128 * longint'(config_shadow[1]) - 1;
+    if (port_count > first || last >= sample_total) begin
+      fail($sformatf("record %0d to %0d is not inside the stream (at %0d of %0d)", first, last, port_count, sample_total));
+      dwell_finish();
+      return;
+    end
+    fork
+      begin
+        wait_accepted(first, record_start, first_cycle);
+        wait_accepted(last, record_end, last_cycle);
+      end
+      dwell_finish();
+    join
+
+    // the activity windows need a strobe every fourth cycle through the whole record
+    assert (last_cycle - first_cycle == 4 * (last - first))
+      else fail($sformatf("record took %0d cycles for %0d samples", last_cycle - first_cycle, last - first + 1));
     if (search_cycle < 0)
       fail("search phase never seen");
     else begin
       cycles = offer_cycle - search_cycle;
       $display("search took %0d cycles for %0d transforms", cycles, 6 * lanes);
       $display("FIGURE cycles_per_transform %0d", (cycles + 6 * lanes - 1) / (6 * lanes));
+      assert (record_end < search_time && search_time < offer_time)
+        else fail($sformatf("record ends at %.1f ns, search seen at %.1f ns, word offered at %.1f ns",
+                            record_end, search_time, offer_time));
+      $display("FIGURE record_start_ns %.1f", record_start);
+      $display("FIGURE record_end_ns %.1f", record_end);
+      $display("FIGURE search_start_ns %.1f", search_time);
+      $display("FIGURE search_end_ns %.1f", offer_time);
     end
   endtask
 
@@ -1161,6 +1230,14 @@ module quail_acq_tb;
     config_write(ADDR_CODE_START, (32'd99 << 16) | 32'd10229);
     reg_check(ADDR_CODE_START, (32'd99 << 16) | 32'd10229, "CODE_START chip 10229, secondary 99");
 
+    // carrier phases, a byte for each sideband
+    config_write(ADDR_CARR_PHASE, 32'h0000_00A5);
+    reg_check(ADDR_CARR_PHASE, 32'h0000_00A5, "CARR_PHASE E5a phase");
+    config_write(ADDR_CARR_PHASE, 32'h0000_5A00);
+    reg_check(ADDR_CARR_PHASE, 32'h0000_5A00, "CARR_PHASE E5b phase");
+    config_write(ADDR_CARR_PHASE, 32'hFFFF_FFFF);
+    reg_check(ADDR_CARR_PHASE, 32'h0000_FFFF, "CARR_PHASE unused bits");
+
     // byte address bits 1:0
     config_write(ADDR_START_COUNT + 16'd3, 32'hCAFE_F00D);
     reg_check(ADDR_START_COUNT + 16'd1, 32'hCAFE_F00D, "START_COUNT through byte address 0x011");
@@ -1260,6 +1337,12 @@ module quail_acq_tb;
     wait_phase(PHASE_WAIT, 2000, "START ahead");
     stream_to(port_count + 50);
     expect_phase(PHASE_FILL, "strobe paused in the fill");
+    reg_write32(ADDR_CARR_PHASE, 32'h0000_C3C3);
+    reg_check(ADDR_CARR_PHASE, config_shadow[config_index(ADDR_CARR_PHASE)], "CARR_PHASE written in the fill");
+    read_status(status);
+    assert (status[2:0] == PHASE_FILL && status[STATUS_WRITE_LOCKED])
+      else fail($sformatf("STATUS 0x%08h after CARR_PHASE was written in the fill", status));
+    reg_write32(ADDR_STATUS, 32'(1) << STATUS_WRITE_LOCKED);
     reg_write32(ADDR_CONTROL, CONTROL_ABORT);
     reg_check(ADDR_STATUS, 32'h0, "ABORT in the fill");
 
@@ -1295,6 +1378,342 @@ module quail_acq_tb;
     reg_check(ADDR_SAMPLE_COUNT, 32'(port_count), "SAMPLE_COUNT");
   endtask
 
+  // sample-domain reset around an acknowledged access
+
+  // Waits for a falling edge of reg_clk whose successor comes the given phase after a rising edge of
+  // smp_clk. The window is 1.2 ns wide because 11 reg_clk cycles nearly equal 18 smp_clk cycles, so
+  // successive edges visit phases about 1.1 ns apart.
+  task automatic align_to_smp(input real phase);
+    real next;
+    forever begin
+      @(negedge reg_clk);
+      next = $realtime + reg_period - smp_edge_time;
+      while (next >= smp_period)
+        next -= smp_period;
+      if (next >= phase && next < phase + 1.2)
+        return;
+    end
+  endtask
+
+  task automatic probe_latency(input real phase, output real latency);
+    logic [31:0] value;
+    bit acked;
+    realtime raised;
+    align_to_smp(phase);
+    fork
+      reg_access(1'b0, ADDR_ID, 32'h0, value, acked);
+      begin
+        @(posedge reg_req);
+        raised = $realtime;
+        @(posedge reg_ack);
+        latency = $realtime - raised;
+      end
+    join
+  endtask
+
+  // Offsets before the acknowledge are taken from the request, raised at a fixed phase of smp_clk,
+  // so that the acknowledge would come a probed time later. Later offsets follow reg_ack itself.
+  task automatic reset_ack_case(input int kind, input bit short_pulse, input real offset, input real phase,
+                                input real latency, input int step);
+    logic [31:0] value;
+    logic [31:0] status;
+    bit acked;
+    int acks;
+    int requests;
+    int accesses;
+    real width;
+
+    if (kind == 2)
+      config_write(ADDR_BLOCK_LEN, 32'd100);
+    acks = ack_count;
+    requests = request_count;
+    if (offset < 0.0)
+      align_to_smp(phase);
+    fork
+      case (kind)
+        0: reg_access(1'b1, ADDR_CONTROL, CONTROL_START, value, acked);
+        1: reg_access(1'b1, ADDR_START_COUNT, 32'h7700 + step, value, acked);
+        default: reg_access(1'b0, ADDR_BLOCK_LEN, 32'h0, value, acked);
+      endcase
+      begin
+        if (offset < 0.0) begin
+          @(posedge reg_req);
+          #(latency + offset);
+        end else begin
+          @(posedge reg_ack);
+          #(offset);
+        end
+        // the short pulse ends before the next smp_clk edge
+        width = short_pulse ? 0.6 * (smp_edge_time + smp_period - $realtime) : 11.0 + (step % 4);
+        pulse_smp_reset(width);
+      end
+    join
+    assert (acked)
+      else fail($sformatf("access %0d lost its acknowledge, %.1f ns pulse at %.1f ns", kind, width, offset));
+    if (kind == 2)
+      assert (value === 32'd100 || value === 32'h0)
+        else fail($sformatf("read returned 0x%08h, %.1f ns pulse at %.1f ns", value, width, offset));
+
+    // the next access is performed once, on an idle engine
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    read_status(status);
+    assert (status === 32'h11)
+      else fail($sformatf("STATUS 0x%08h after the next START, access %0d, %.1f ns pulse at %.1f ns",
+                          status, kind, width, offset));
+    if (kind == 1)
+      reg_check(ADDR_START_COUNT, 32'h0, $sformatf("write before a %.1f ns pulse at %.1f ns", width, offset));
+    if (kind == 2)
+      reg_check(ADDR_BLOCK_LEN, 32'd81840, $sformatf("read before a %.1f ns pulse at %.1f ns", width, offset));
+    reg_write32(ADDR_CONTROL, CONTROL_ABORT);
+    accesses = kind == 0 ? 4 : 5;
+    assert (ack_count - acks == accesses && request_count - requests == accesses)
+      else fail($sformatf("%0d acknowledges for %0d requests, access %0d, %.1f ns pulse at %.1f ns",
+                          ack_count - acks, request_count - requests, kind, width, offset));
+  endtask
+
+  task automatic test_reset_ack();
+    real phases[2] = '{3.0, 8.5};
+    real latency[2];
+    reset_both();
+    read_id();
+
+    // phases at which the latency is steady across the alignment window
+    foreach (phases[band])
+      probe_latency(phases[band], latency[band]);
+
+    // The earliest pulse, 100 ns ahead of the acknowledge, reaches the register side after its
+    // crossing request is out, so no access here may be performed after its reset.
+    for (int kind = 0; kind < 3; kind++)
+      for (int pulse = 0; pulse < 2; pulse++)
+        for (int step = 0; step < 220; step++)
+          reset_ack_case(kind, pulse == 1, -100.0 + step, phases[pulse], latency[pulse], step);
+  endtask
+
+  // register-port handshake at its edges
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  bit          op_write [$];
+  logic [15:0] op_addr [$];
+  logic [31:0] op_data [$];
+  logic [31:0] op_expect [$];
+
+  task automatic add_op(input bit write, input logic [15:0] addr, input logic [31:0] data);
+    int index;
+    index = config_index(addr);
+    op_write.push_back(write);
+    op_addr.push_back(addr);
+    op_data.push_back(data);
+    op_expect.push_back(write || index < 0 ? data : config_shadow[index]);
+    if (write && index >= 0)
+      config_shadow[index] = stored_value(addr, data);
+  endtask
+
+  task automatic wait_ack(input logic level, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== level && waited < REG_TIMEOUT);
+    assert (reg_ack === level) else fail($sformatf("reg_ack never went to %b: %s", level, what));
+  endtask
+
+  // a cpu that answers each change of reg_ack at the next falling edge of reg_clk
+  task automatic fast_series();
+    int acks;
+    int requests;
+    acks = ack_count;
+    requests = request_count;
+    wait_ack(1'b0, "before the series");
+    foreach (op_addr[i]) begin
+      reg_addr = op_addr[i];
+      reg_write = op_write[i];
+      reg_wdata = op_write[i] ? op_data[i] : next_random();
+      reg_req = 1'b1;
+      wait_ack(1'b1, $sformatf("access %0d of the series", i));
+      assert (reg_rdata === (op_write[i] ? 32'h0 : op_expect[i]))
+        else fail($sformatf("series access %0d, %s of 0x%03h: reg_rdata 0x%08h, expected 0x%08h", i,
+                            op_write[i] ? "write" : "read", op_addr[i], reg_rdata, op_write[i] ? 32'h0 : op_expect[i]));
+      reg_req = 1'b0;
+      reg_addr = next_random();
+      reg_write = next_random() & 1;
+      reg_wdata = next_random();
+      wait_ack(1'b0, $sformatf("access %0d of the series", i));
+    end
+    assert (ack_count - acks == op_addr.size() && request_count - requests == op_addr.size())
+      else fail($sformatf("%0d acknowledges for %0d requests in a series of %0d", ack_count - acks,
+                          request_count - requests, op_addr.size()));
+  endtask
+
+  // a cpu that holds reg_req after reg_ack and meanwhile presents a write to another register
+  task automatic slow_access(input bit write, input int index, input int other, input int hold);
+    logic [31:0] data;
+    logic [31:0] expected;
+    int acks;
+    int requests;
+    data = next_random();
+    acks = ack_count;
+    requests = request_count;
+    wait_ack(1'b0, "before a held request");
+    reg_addr = config_addr[index];
+    reg_write = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    wait_ack(1'b1, "held request");
+    expected = write ? 32'h0 : config_shadow[index];
+    assert (reg_rdata === expected)
+      else fail($sformatf("held %s of 0x%03h: reg_rdata 0x%08h, expected 0x%08h", write ? "write" : "read",
+                          config_addr[index], reg_rdata, expected));
+    if (write)
+      config_shadow[index] = stored_value(config_addr[index], data);
+
+    reg_addr = config_addr[other] | 16'(next_random() & 3);
+    reg_write = 1'b1;
+    reg_wdata = ~config_shadow[other];
+    repeat (hold) begin
+      @(negedge reg_clk);
+      assert (reg_ack === 1'b1 && reg_rdata === expected)
+        else fail($sformatf("reg_ack %b, reg_rdata 0x%08h while reg_req was held %0d cycles", reg_ack, reg_rdata, hold));
+    end
+    reg_req = 1'b0;
+    wait_ack(1'b0, $sformatf("request held %0d cycles", hold));
+    assert (ack_count - acks == 1 && request_count - requests == 1)
+      else fail($sformatf("%0d acknowledges for a request held %0d cycles", ack_count - acks, hold));
+    reg_check(config_addr[index], config_shadow[index], $sformatf("register of a request held %0d cycles", hold));
+    if (other != index)
+      reg_check(config_addr[other], config_shadow[other], $sformatf("register presented during a request held %0d cycles", hold));
+  endtask
+
+  // The request rises before the reset pin falls, or while it is low when the offset is negative,
+  // and stays high until an acknowledge comes after the reset.
+  task automatic held_request_case(input int kind, input real offset, input real width, input int step);
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit cleared;
+    int acks;
+    int acks_fell;
+    int waited;
+
+    addr = kind == 0 ? ADDR_CONTROL : (kind == 1 ? ADDR_START_COUNT : ADDR_BLOCK_LEN);
+    data = kind == 0 ? CONTROL_START : (kind == 1 ? 32'h6600 + step : next_random());
+    wait_ack(1'b0, "before a request held across a reset");
+    acks = ack_count;
+    acks_fell = ack_count;
+    cleared = 1'b0;
+    fork
+      begin
+        if (offset >= 0.0) begin
+          @(posedge reg_req);
+          #(offset);
+        end
+        reg_rst_n = 1'b0;
+        acks_fell = ack_count;
+        fork
+          #(width) reg_rst_n = 1'b1;
+          repeat (2) @(posedge reg_clk);
+        join
+        cleared = 1'b1;
+      end
+      begin
+        if (offset < 0.0)
+          #(-offset);
+        else
+          @(negedge reg_clk);
+        reg_addr = addr;
+        reg_write = kind != 2;
+        reg_wdata = data;
+        reg_req = 1'b1;
+        waited = 0;
+        do begin
+          @(negedge reg_clk);
+          waited++;
+        end while (!(cleared && reg_ack === 1'b1) && waited < REG_TIMEOUT);
+        rdata = reg_rdata;
+        reg_req = 1'b0;
+      end
+    join
+    wait_ack(1'b0, "after a request held across a reset");
+
+    assert (ack_count - acks_fell == 1 && acks_fell - acks <= (offset < 0.0 ? 0 : 1))
+      else fail($sformatf("%0d acknowledges before and %0d after a %.1f ns reset at %.1f ns, access %0d",
+                          acks_fell - acks, ack_count - acks_fell, width, offset, kind));
+    if (kind == 2)
+      assert (rdata === config_shadow[1])
+        else fail($sformatf("read held across a %.1f ns reset at %.1f ns returned 0x%08h", width, offset, rdata));
+    else
+      assert (rdata === 32'h0)
+        else fail($sformatf("write held across a reset: reg_rdata 0x%08h", rdata));
+    if (kind == 1) begin
+      config_shadow[0] = data;
+      reg_check(ADDR_START_COUNT, data, $sformatf("write held across a %.1f ns reset at %.1f ns", width, offset));
+    end
+    if (kind == 0) begin
+      // a START taken before the reset makes the held request a second, refused one
+      read_status(status);
+      assert (status === 32'h11 || (offset >= 0.0 && status === 32'h811))
+        else fail($sformatf("STATUS 0x%08h after a START held across a %.1f ns reset at %.1f ns", status, width, offset));
+      reg_write32(ADDR_CONTROL, CONTROL_ABORT);
+      reg_write32(ADDR_STATUS, 32'(1) << STATUS_START_IGNORED);
+    end
+  endtask
+
+  task automatic test_handshake();
+    int index;
+    logic [31:0] data;
+    real widths[4] = '{1.7, 9.0, 31.0, 95.0};
+    reset_both();
+    read_id();
+    random_state ^= 32'(seed) * 32'h9E37_79B9;
+
+    // fast cpu with back-to-back accesses and commands
+    for (int i = 0; i < 40; i++) begin
+      index = int'(next_random() % CONFIG_COUNT);
+      add_op(next_random() & 1, config_addr[index], next_random());
+    end
+    add_op(1'b1, ADDR_CODE_START, 32'h0);
+    add_op(1'b1, ADDR_CONTROL, CONTROL_START);
+    add_op(1'b0, ADDR_STATUS, 32'h11);
+    add_op(1'b1, ADDR_CONTROL, CONTROL_START);
+    add_op(1'b0, ADDR_STATUS, 32'h811);
+
+    // refused while arming
+    data = config_shadow[config_index(ADDR_PRN_B)];
+    add_op(1'b1, ADDR_PRN_B, 32'h1);
+    config_shadow[config_index(ADDR_PRN_B)] = data;
+    add_op(1'b0, ADDR_STATUS, 32'hC11);
+    add_op(1'b0, ADDR_PRN_B, 32'h0);
+
+    add_op(1'b1, ADDR_STATUS, 32'hC00);
+    add_op(1'b1, ADDR_CONTROL, CONTROL_ABORT);
+    add_op(1'b0, ADDR_STATUS, 32'h0);
+    add_op(1'b0, ADDR_ID, id_value());
+    fast_series();
+    check_config("after the fast series");
+
+    // slow cpu
+    for (int hold = 1; hold <= 20; hold++) begin
+      index = int'(next_random() % CONFIG_COUNT);
+      slow_access(hold % 2, index, hold % 3 == 0 ? index : (index + 1 + int'(next_random() % (CONFIG_COUNT - 1))) % CONFIG_COUNT, hold);
+    end
+
+    // request held across a register-domain reset
+    config_write(ADDR_CODE_START, 32'h0);
+    for (int step = 0; step < 6; step++)
+      held_request_case(step % 3, -4.0 - 7.0 * step, 60.0, step);
+    for (int step = 0; step < 80; step++)
+      held_request_case(step % 3, 4.3 * step, widths[step % 4], step);
+    check_config("after requests held across resets");
+  endtask
+
   task automatic test_drift();
     reset_both();
     read_id();
@@ -1326,6 +1745,8 @@ module quail_acq_tb;
       "b2b":         test_b2b();
       "drift":       test_drift();
       "regs":        test_regs();
+      "reset_ack":   test_reset_ack();
+      "handshake":   test_handshake();
       default:       fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -102,7 +102,8 @@ outstanding and only after it has seen the acknowledge low. A CPU access takes a
 ``reg_clk`` cycles.
 
 Every CPU access gets exactly one acknowledge, no acknowledge comes without a request, and no
-access is performed twice.
+access is performed twice. The one exception is the first ``reg_clk`` edge of a register-domain
+reset (see Resets).
 
 Register map
 ~~~~~~~~~~~~
@@ -206,17 +207,22 @@ A reset of the sample domain alone (``smp_rst_n`` low, ``reg_rst_n`` high):
   its reset ended, because its request synchronizer starts high after a reset and waits to see the
   request low.
 
-The sample side holds its alive indication low for at least six ``smp_clk`` cycles after its reset
-is released, so that the register side sees even the shortest reset.
+The sample side's alive indication falls as soon as ``smp_rst_n`` falls, two edges before the
+sample logic resets, so that the register side holds back a request that the reset would lose. It
+stays low for at least six ``smp_clk`` cycles after the reset is released, so that the register
+side sees even the shortest reset.
 
 A reset of the register domain alone (``reg_rst_n`` low, ``smp_rst_n`` high):
 
 - clears ``reg_ack`` and ``reg_rdata`` together on the second ``reg_clk`` edge after ``reg_rst_n``
-  falls (synchronously), and the request state one edge later;
+  falls (synchronously), and the request state one edge later. Until that edge the port works on,
+  so an acknowledge that is due on the first edge is given there, with its read data, even if the
+  CPU has lowered ``reg_req`` in the meantime. ``reg_ack`` then falls on the second edge;
 - leaves the sample domain, the dwell and the register file as they are;
 - takes effect on an access in flight as follows. If the sample side has captured the request
   before the register side's request fell, the access is performed once. Otherwise it is not
-  performed. Either way the CPU gets no acknowledge for it;
+  performed. The CPU gets no acknowledge for it, apart from one that is due on the first edge as
+  described above;
 - accepts no request while it lasts. After it, the register side holds off requests for six
   ``reg_clk`` cycles and waits until it has seen the sample side's acknowledge low before it raises
   a request, so an acknowledge from before the reset is never taken for a new access.

@@ -75,9 +75,14 @@ dict for {reset sync} $resets {
     }
   }
 
-  # synchronizer pins and the rest
+  # synchronizer pins and the rest; the register port's alive flag takes the captured reset,
+  # since it only feeds a synchronizer into the register domain
   set own_pins [format {^%s[./](first_stage|second_stage)(\$[^/]*)?/RESET_B$|^%s[./](second_stage|port_stage)(\$[^/]*)?/D$} \
     $sync $sync]
+  if {$reset eq "smp_rst_n"} {
+    append own_pins {|^u_reg_port[./](smp_alive|alive_count)(\[[0-9]+\])?(\$[^/]*)?/(RESET_B|D)$}
+    append own_pins {|^u_reg_port[./]u_smp_alive_sync[./]first_stage(\$[^/]*)?/D$}
+  }
   set inside {}
   set outside {}
   set outside_vertices [dict create]

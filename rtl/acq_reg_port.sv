@@ -4,6 +4,7 @@ module acq_reg_port (
   input  logic        reg_port_rst_n,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        smp_capture_rst_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -130,8 +131,11 @@ module acq_reg_port (
   end
 
   // sample-domain alive, stretched past the reset release
-  always_ff @(posedge smp_clk or negedge smp_rst_n) begin
-    if (!smp_rst_n) begin
+  // It falls as soon as the reset pin is captured, two edges before the sample logic resets, so
+  // that the register side holds back a request that the coming reset would lose. It only feeds
+  // a synchronizer.
+  always_ff @(posedge smp_clk or negedge smp_capture_rst_n) begin
+    if (!smp_capture_rst_n) begin
       alive_count <= '0;
       smp_alive <= 1'b0;
     end else if (!smp_alive) begin

@@ -2,6 +2,7 @@ module acq_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
+  output logic capture_rst_n,
   output logic port_rst_n,
   output logic rst_sync_n
 );
@@ -31,6 +32,7 @@ module acq_reset_sync (
   end
 
   // scan drives every reset straight from the pin
+  assign capture_rst_n = scan_mode ? rst_n : second_stage;
   assign port_rst_n = scan_mode ? rst_n : port_stage & logic_stage;
   assign rst_sync_n = scan_mode ? rst_n : logic_stage;
 

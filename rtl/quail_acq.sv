@@ -29,25 +29,28 @@ module quail_acq #(
   assign scan_out = '0;
 
   // resets
+  logic smp_capture_rst_n;
   logic smp_port_rst_n;
   logic smp_rst_sync_n;
   logic reg_port_rst_n;
   logic reg_rst_sync_n;
 
   acq_reset_sync u_smp_reset_sync (
-    .clk       (smp_clk),
-    .rst_n     (smp_rst_n),
-    .scan_mode (scan_mode),
-    .port_rst_n(smp_port_rst_n),
-    .rst_sync_n(smp_rst_sync_n)
+    .clk          (smp_clk),
+    .rst_n        (smp_rst_n),
+    .scan_mode    (scan_mode),
+    .capture_rst_n(smp_capture_rst_n),
+    .port_rst_n   (smp_port_rst_n),
+    .rst_sync_n   (smp_rst_sync_n)
   );
 
   acq_reset_sync u_reg_reset_sync (
-    .clk       (reg_clk),
-    .rst_n     (reg_rst_n),
-    .scan_mode (scan_mode),
-    .port_rst_n(reg_port_rst_n),
-    .rst_sync_n(reg_rst_sync_n)
+    .clk          (reg_clk),
+    .rst_n        (reg_rst_n),
+    .scan_mode    (scan_mode),
+    .capture_rst_n(),
+    .port_rst_n   (reg_port_rst_n),
+    .rst_sync_n   (reg_rst_sync_n)
   );
 
   // configuration
@@ -163,22 +166,23 @@ module quail_acq #(
 
   // register port
   acq_reg_port u_reg_port (
-    .reg_clk       (reg_clk),
-    .reg_rst_n     (reg_rst_sync_n),
-    .reg_port_rst_n(reg_port_rst_n),
-    .smp_clk       (smp_clk),
-    .smp_rst_n     (smp_rst_sync_n),
-    .reg_req       (reg_req),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_ack       (reg_ack),
-    .reg_rdata     (reg_rdata),
-    .access_valid  (access_valid),
-    .access_write  (access_write),
-    .access_addr   (access_addr),
-    .access_wdata  (access_wdata),
-    .access_rdata  (access_rdata)
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_sync_n),
+    .reg_port_rst_n   (reg_port_rst_n),
+    .smp_clk          (smp_clk),
+    .smp_rst_n        (smp_rst_sync_n),
+    .smp_capture_rst_n(smp_capture_rst_n),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .access_valid     (access_valid),
+    .access_write     (access_write),
+    .access_addr      (access_addr),
+    .access_wdata     (access_wdata),
+    .access_rdata     (access_rdata)
   );
 
   acq_reg_file #(.LANES(LANES)) u_reg_file (

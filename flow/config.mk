@@ -77,7 +77,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 # no skew is spent on data paths: the tree delayed SRAM write clocks on
 # purpose and reached 4.2 ns of insertion delay against the limit of 3.5
-export CTS_ARGS = -clone_clock_gates -max_skew 0.3 -max_slew 0.25 -sink_clustering_size 40 -useful_skew 0
+export CTS_ARGS = -clone_clock_gates -max_skew 0.4 -max_slew 0.25 -sink_clustering_size 40 -useful_skew 0
 export CLOCK_LEAF_SLEW = 0.18
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
@@ -101,6 +101,7 @@ export ECO_CAP_MARGIN = 20
 # exceed ECO_LEAF_SLEW at ss (0.225 ns there is about 145 ps at typical,
 # against sign-off's 150)
 export ECO_MACRO_PIN_REACH = 150
-export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
+export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_8
 export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8

@@ -108,7 +108,6 @@ foreach macro [$block getInsts] {
 }
 
 # slowest leaves of the tree, split in two
-set leaf_master [[ord::get_db] findMaster $::env(ECO_LEAF_CELL)]
 foreach leaf $slow_leaves {
   set db_net [$block findNet $leaf]
   set driver_pin [lindex [lmap iterm [$db_net getITerms] { if { ![$iterm isOutputSignal] } continue; set iterm }] 0]
@@ -131,10 +130,16 @@ foreach leaf $slow_leaves {
   set kept [lrange $sorted 0 [expr { $half - 1 }]]
   set moved [lrange $sorted $half end]
 
+  # an inverting leaf stays inverting, or its sinks would take the other clock edge
+  set leaf_cell $::env(ECO_LEAF_CELL)
+  if { [string match *inv* [[$driver getMaster] getName]] } {
+    set leaf_cell $::env(ECO_LEAF_INVERTER)
+  }
+  set leaf_master [[ord::get_db] findMaster $leaf_cell]
   set name [$driver getName]
   unset_dont_touch [get_cells $name]
   if { [$driver getMaster] != $leaf_master } {
-    replace_cell [get_cells $name] [get_lib_cells */$::env(ECO_LEAF_CELL)]
+    replace_cell [get_cells $name] [get_lib_cells */$leaf_cell]
   }
   set clone [odb::dbInst_create $block $leaf_master ${name}_split]
   set clone_net [odb::dbNet_create $block [$db_net getName]_split]

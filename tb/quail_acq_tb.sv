@@ -244,8 +244,11 @@ module quail_acq_tb;
   logic        ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
   int          acks_in_request = 0;
+  bit          access_open = 1'b0;
   int          ack_count = 0;
   int          request_count = 0;
+  int          first_edge_acks = 0;
+  logic [31:0] first_edge_rdata = '0;
 
   always @(posedge reg_ack)
     if (checks_on)
@@ -262,14 +265,25 @@ module quail_acq_tb;
       reg_reset_edges++;
     if (checks_on) begin
       assert (!$isunknown(reg_ack)) else fail("reg_ack is unknown");
-      if (reg_req && !req_before)
+      if (reg_req && !req_before) begin
         acks_in_request = 0;
+        access_open = 1'b1;
+      end
+
+      // The outputs read here are still those of the edge before, so an acknowledge given on
+      // the first edge of a reset is seen when reg_reset_edges is 2. It may come after the cpu
+      // has dropped its request, but only for an access still waiting for one.
       if (reg_ack && !ack_before) begin
         acks_in_request++;
-        assert (req_before) else fail("reg_ack rose without a request");
+        if (reg_reset_edges == 2) begin
+          first_edge_acks++;
+          first_edge_rdata = reg_rdata;
+        end
+        assert (req_before || (reg_reset_edges == 2 && access_open)) else fail("reg_ack rose without a request");
         assert (acks_in_request == 1) else fail("second reg_ack for one request");
-        assert (reg_reset_edges < 2 || (reg_rst_n && reg_quiet > 6))
+        assert (reg_reset_edges < 3 || (reg_rst_n && reg_quiet > 6))
           else fail("reg_ack rose during a register-domain reset or its hold-off");
+        access_open = 1'b0;
       end
       if (reg_quiet > 3) begin
         if (!reg_ack && ack_before)
@@ -278,14 +292,27 @@ module quail_acq_tb;
           assert (reg_rdata === rdata_before) else fail("reg_rdata changed while reg_ack was low");
       end
     end
-    // a request still high when the reset ends is a new access, and the access before it is
-    // reported once, by the check above
-    if (reg_reset_edges == 2)
+    // the access in flight can be acknowledged up to the first edge of a reset, and a request
+    // still high when the reset ends is a new access
+    if (reg_reset_edges == 2) begin
       acks_in_request = 0;
+      access_open = 1'b0;
+    end
     req_before = reg_req;
     ack_before = reg_ack;
     rdata_before = reg_rdata;
   end
+
+  // the monitor counts an acknowledge on the first edge of a reset one edge late, so this is
+  // called only after a later access has completed
+  function automatic bit acked_on_first_edge(input int count, input logic [31:0] expected, input string what);
+    if (first_edge_acks == count)
+      return 1'b0;
+    assert (first_edge_acks - count == 1 && first_edge_rdata === expected)
+      else fail($sformatf("%0d acknowledges on the first edge of a reset, reg_rdata 0x%08h, expected 0x%08h: %s",
+                          first_edge_acks - count, first_edge_rdata, expected, what));
+    return 1'b1;
+  endfunction
 
   // register-port driver
   // one process runs the handshake for every caller, which keeps the compiled bench small
@@ -959,6 +986,7 @@ module quail_acq_tb;
     logic [31:0] previous;
     bit acked;
     bit offered;
+    int first_acks;
     real offset;
     real widths[4] = '{1.7, 8.0, 31.0, 95.0};
 
@@ -972,6 +1000,7 @@ module quail_acq_tb;
       @(negedge smp_clk);
     for (int step = 0; step < 40; step++) begin
       offset = 3.1 + step * 7.7;
+      first_acks = first_edge_acks;
       fork
         reg_access(1'b0, ADDR_BLOCK_LEN, 32'h0, value, acked);
         begin
@@ -986,6 +1015,7 @@ module quail_acq_tb;
       reg_access(1'b0, ADDR_ID, 32'h0, value, acked);
       assert (acked && value === id_value())
         else fail($sformatf("first read after a reset at %.1f ns: ack %b, data 0x%08h", offset, acked, value));
+      void'(acked_on_first_edge(first_acks, config_shadow[1], $sformatf("read with a reset at %.1f ns", offset)));
     end
     read_status(status);
     assert (status[2:0] >= PHASE_RECORD) else fail($sformatf("dwell disturbed by register resets, STATUS 0x%08h", status));
@@ -1008,6 +1038,7 @@ module quail_acq_tb;
     for (int step = 0; step < 40; step++) begin
       offset = 2.3 + step * 7.7;
       reg_read32(ADDR_START_COUNT, previous);
+      first_acks = first_edge_acks;
       fork
         reg_access(1'b1, ADDR_START_COUNT, 32'h9900 + step, value, acked);
         begin
@@ -1017,6 +1048,8 @@ module quail_acq_tb;
         end
       join
       reg_read32(ADDR_START_COUNT, value);
+      if (acked_on_first_edge(first_acks, 32'h0, $sformatf("write with a reset at %.1f ns", offset)))
+        acked = 1'b1;
       assert (value === previous || value === 32'h9900 + step)
         else fail($sformatf("write in flight at a reset left 0x%08h at %.1f ns", value, offset));
       if (acked)
@@ -1030,6 +1063,7 @@ module quail_acq_tb;
     config_write(ADDR_START_COUNT, 32'h4000_0000);
     for (int step = 0; step < 40; step++) begin
       offset = 1.9 + step * 7.7;
+      first_acks = first_edge_acks;
       fork
         reg_access(1'b1, ADDR_CONTROL, CONTROL_START, value, acked);
         begin
@@ -1039,6 +1073,8 @@ module quail_acq_tb;
         end
       join
       read_status(status);
+      if (acked_on_first_edge(first_acks, 32'h0, $sformatf("START with a reset at %.1f ns", offset)))
+        acked = 1'b1;
       assert (!status[STATUS_START_IGNORED] && status[2:0] <= PHASE_WAIT && (status[2:0] != PHASE_IDLE || !acked))
         else fail($sformatf("STATUS 0x%08h after START with a reset at %.1f ns (ack %b)", status, offset, acked));
       reg_write32(ADDR_CONTROL, CONTROL_ABORT);
@@ -1601,6 +1637,8 @@ module quail_acq_tb;
     bit cleared;
     int acks;
     int acks_fell;
+    int first_acks;
+    int first_edge;
     int waited;
 
     addr = kind == 0 ? ADDR_CONTROL : (kind == 1 ? ADDR_START_COUNT : ADDR_BLOCK_LEN);
@@ -1608,6 +1646,7 @@ module quail_acq_tb;
     wait_ack(1'b0, "before a request held across a reset");
     acks = ack_count;
     acks_fell = ack_count;
+    first_acks = first_edge_acks;
     cleared = 1'b0;
     fork
       begin
@@ -1643,9 +1682,13 @@ module quail_acq_tb;
     join
     wait_ack(1'b0, "after a request held across a reset");
 
-    assert (ack_count - acks_fell == 1 && acks_fell - acks <= (offset < 0.0 ? 0 : 1))
-      else fail($sformatf("%0d acknowledges before and %0d after a %.1f ns reset at %.1f ns, access %0d",
-                          acks_fell - acks, ack_count - acks_fell, width, offset, kind));
+    // the access in flight gets at most one acknowledge, before the reset or on its first edge,
+    // and the held request makes a new access with its own
+    first_edge = acked_on_first_edge(first_acks, kind == 2 ? config_shadow[1] : 32'h0,
+                                     $sformatf("request held across a %.1f ns reset at %.1f ns", width, offset));
+    assert (ack_count - acks_fell - first_edge == 1 && acks_fell - acks + first_edge <= (offset < 0.0 ? 0 : 1))
+      else fail($sformatf("%0d acknowledges before, %0d on the first edge and %0d after a %.1f ns reset at %.1f ns, access %0d",
+                          acks_fell - acks, first_edge, ack_count - acks_fell - first_edge, width, offset, kind));
     if (kind == 2)
       assert (rdata === config_shadow[1])
         else fail($sformatf("read held across a %.1f ns reset at %.1f ns returned 0x%08h", width, offset, rdata));
@@ -1657,9 +1700,10 @@ module quail_acq_tb;
       reg_check(ADDR_START_COUNT, data, $sformatf("write held across a %.1f ns reset at %.1f ns", width, offset));
     end
     if (kind == 0) begin
-      // a START taken before the reset makes the held request a second, refused one
+      // a START taken before the reset makes the held request a second, refused one, and a START
+      // acknowledged before the reset or on its first edge was taken
       read_status(status);
-      assert (status === 32'h11 || (offset >= 0.0 && status === 32'h811))
+      assert ((status === 32'h11 && acks_fell - acks + first_edge == 0) || (offset >= 0.0 && status === 32'h811))
         else fail($sformatf("STATUS 0x%08h after a START held across a %.1f ns reset at %.1f ns", status, width, offset));
       reg_write32(ADDR_CONTROL, CONTROL_ABORT);
       reg_write32(ADDR_STATUS, 32'(1) << STATUS_START_IGNORED);

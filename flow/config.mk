@@ -101,7 +101,7 @@ export ECO_CAP_MARGIN = 20
 # exceed ECO_LEAF_SLEW at ss (0.225 ns there is about 145 ps at typical,
 # against sign-off's 150)
 export ECO_MACRO_PIN_REACH = 150
-export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_8
-export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_8
+export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
+export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_16
 export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8

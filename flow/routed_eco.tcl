@@ -67,7 +67,11 @@ remove_fillers
 set cells_before [cell_list]
 global_route -start_incremental
 
+# scan_mode is freed here as after the placement repair, because the timing repair since then
+# strings buffers on the nets behind it that no later repair sees
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
 
 # far loads of macro outputs
 set block [ord::get_db_block]

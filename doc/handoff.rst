@@ -4,7 +4,9 @@ Quail-ACQ hand-off views
 ``quail_acq`` is handed to chip integration as one routed block. ``make views`` writes its views
 into ``build/views/`` from the final routed database (``build/pnr/6_final.odb``) and the merged
 GDS, then checks each of them in a fresh session. When the layout is out of date, make rebuilds it
-first. A ``README`` in the same folder lists the files. Figures below are from run ``views-first``.
+first. A ``README`` in the same folder lists the files. The abstract and port figures below are
+from run ``views-review-fixes`` (layout of commit 0cead39); the instance and net counts are from
+run ``views-first`` (layout of commit b014e14) and were not counted again.
 
 Views
 -----
@@ -73,24 +75,25 @@ worst over the ports of its group. ``reg_addr[1:0]`` are not read and have no ar
 =================  =====================================================  ================  ===========  ===========  ===========
 group              ports                                                  figure            ss (ns)      tt (ns)      ff (ns)
 =================  =====================================================  ================  ===========  ===========  ===========
-tracking out       ``trk_handoff[63:0]``, ``trk_handoff_valid``           clock-to-output   4.990        2.708        1.797
+tracking out       ``trk_handoff[63:0]``, ``trk_handoff_valid``           clock-to-output   5.311        2.900        1.913
                                                                           (max)
-tracking out       same                                                   clock-to-output   4.185        2.303        1.538
+tracking out       same                                                   clock-to-output   4.578        2.511        1.661
                                                                           (min)
-tracking in        ``trk_sample[15:0]``, ``trk_sample_valid``,            setup             -1.035       -0.727       -0.519
+tracking in        ``trk_sample[15:0]``, ``trk_sample_valid``,            setup             -1.490       -0.975       -0.656
                    ``trk_handoff_ready``
-tracking in        same                                                   hold              2.625        1.498        1.030
-register out       ``reg_rdata[31:0]``, ``reg_ack``                       clock-to-output   4.019        2.135        1.392
+tracking in        same                                                   hold              2.941        1.686        1.140
+register out       ``reg_rdata[31:0]``, ``reg_ack``                       clock-to-output   4.147        2.229        1.458
                                                                           (max)
-register out       same                                                   clock-to-output   2.861        1.549        1.029
+register out       same                                                   clock-to-output   2.756        1.517        1.012
                                                                           (min)
-register in        ``reg_req``, ``reg_write``, ``reg_addr[15:2]``,        setup             1.365        0.629        0.364
+register in        ``reg_req``, ``reg_write``, ``reg_addr[15:2]``,        setup             0.911        0.367        0.185
                    ``reg_wdata[31:0]``
-register in        same                                                   hold              0.361        0.275        0.213
+register in        same                                                   hold              0.552        0.375        0.288
 =================  =====================================================  ================  ===========  ===========  ===========
 
-The tracking figures are set by the clock tree. The ss model places the ``smp_clk`` registers
-2.9 to 3.4 ns after the clock port, so the setup at the inputs is negative and the hold is large.
+The tracking figures are set by the clock tree. At ss the ``smp_clk`` registers sit 3.25 to 3.65 ns
+after the clock port (run ``route-final-review``), so the setup at the inputs is negative and the
+hold is large.
 A top level that clocks the tracking bank at the block's insertion delay, as the integration
 notes ask, sees both shifted by that delay.
 

@@ -406,8 +406,11 @@ registers (``trk_handoff``, ``trk_handoff_valid``, ``reg_ack``, ``reg_rdata``) c
 from the first of these (``port_rst_n``), and every other flop of the domain resets from the second
 (``rst_sync_n``), one edge later. A reset that was asserted asynchronously could clear part of a port
 word before an edge and leave its valid bit set, and no timing check bounds that path. The port
-registers are released with the rest of the domain, about four edges after the pin rises.
-``scan_mode`` bypasses both outputs to the pin. The
+registers are released with the rest of the domain, about four edges after the pin rises. The
+sample side's alive flag of the register-port crossing and its counter take the captured reset
+directly. The flag only feeds a synchronizer, and it falls two edges before the sample logic
+resets, so the register side holds back a request that the reset would lose. ``scan_mode`` bypasses every output
+to the pin. The
 sample domain's synchronized reset is also synchronized into the register domain, so the register
 side knows when the sample side is in reset. The register domain's reset needs no such path: it
 lowers the crossing request, which the sample side already follows. A second synchronizer from

@@ -28,3 +28,9 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "views-first", "a746a7b", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"
    "rtl-freeze", "b62cab9", "RTL", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`rtl_freeze`"
    "place-final", "9452193", "detailed placement", "-0.811", "-0.811", "+0.201", "n/a", "n/a", "n/a", ":doc:`place_final`"
+   "synth-review-fixes", "bdac2a9", "synthesis", "+0.22 (estimate)", "0", "n/a", "n/a", "n/a", "3,184,930", ":doc:`route_review_fixes`"
+   "route-review-fixes", "2ca2aa0", "sign-off, partial", "+0.690", "0", "+0.104 (ff)", "0", "n/a", "n/a", ":doc:`route_review_fixes`"
+   "route-scan-mode-nets", "748e4e1", "sign-off, partial", "+0.527", "0", "+0.057 (ff)", "0", "n/a", "n/a", ":doc:`route_scan_mode_nets`"
+   "route-clock-trials", "bdac2a9", "GDS", "n/a", "n/a", "n/a", "0", "n/a", "n/a", ":doc:`route_clock_tree_second`"
+   "route-final-review", "0cead39", "sign-off, partial", "+0.680", "0", "+0.084 (ff)", "0", "n/a", "n/a", ":doc:`route_clock_tree_second`"
+   "views-review-fixes", "0cead39", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"

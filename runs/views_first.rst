@@ -89,3 +89,16 @@ The LVS netlist was not compared with the GDS, the views were not read into a to
 flat timing was not compared with the models. The mode SDCs were not run through sign-off. The
 database predates the netlist that the flow was rebuilding from, so the views must be made again
 from the next routed database. The views of the ECO revision are not made yet.
+
+Views of the final layout
+-------------------------
+
+``make views`` was run again on the layout of commit 0cead39 (run ``views-review-fixes``). Every
+check passed::
+
+    views: GDS passed
+    abstract: 3445.40 x 2303.84 um, 204 signal pins for 204 ports, supply VDD (POWER, 83 straps), VSS (GROUND, 84 straps), obstructions on met1, met2, met3, met4
+    views: abstract passed
+    views: timing models of ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95 passed
+
+The port figures of the hand-off notes are from this run.

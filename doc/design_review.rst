@@ -113,7 +113,8 @@ in the pending list.
        stated in the specification.
      - Model tests of the join at an even and an odd phase, with a plain sum as the failing twin.
        Every bench dwell compares against cases made from the composite signal, with satellites
-       at odd phases (37, 33, 5) and even ones.
+       at odd phases (37, 33, 5) and even ones. All pass, and the RTL of the frozen join fails
+       every dwell's handoff word against the new cases.
    * - R11
      - The power figure came from a workload whose lanes were idle in the search that made up
        most of it, while in use the lanes record for 512 ms of every dwell. Their switching power
@@ -132,8 +133,10 @@ in the pending list.
      - high
      - Already handled by the fix of R3: the request synchronizer and its edge detector start high
        after a reset, so a request raised before the reset ended is never taken.
-     - Bench run ``test=reset_ack``, which pulses ``smp_rst_n`` for one sample period at fine
-       steps around the acknowledge of a START, a write and a read.
+     - Bench run ``test=reset_ack``, which pulses ``smp_rst_n`` at 1 ns steps from -100 to +119 ns
+       around the acknowledge of a START, a write and a read (1,320 cases). It passes on the RTL
+       of the frozen design and of commit bdac2a9. On commit 8a9ddc7 it lost about 10 accesses
+       raised just after a short reset, which the alive flag on the captured reset fixed.
    * - R13
      - The port output registers were cleared synchronously, but by a reset asserted
        asynchronously. A reset falling just before an edge could clear part of a handoff word and
@@ -143,7 +146,8 @@ in the pending list.
      - Each reset is captured asynchronously but asserted and released on clock edges. The port
        registers clear from the first clocked stage, and the logic behind them one edge later.
      - The reset-order timing check (``make check-reset-order``): in the functional mode a reset
-       pin reaches only the flops of its own synchronizer.
+       pin reaches only the flops of its own synchronizer and the alive flag. It passes with 17
+       endpoints; the netlist of the frozen RTL fails with 12,683.
    * - R14
      - The plan did not say how ``reg_req`` separates accesses. A CPU that kept the request high
        and a block that took a request still high after the acknowledge would each be right by
@@ -153,4 +157,4 @@ in the pending list.
        request still high after ``reg_ack`` is not a new access, that ``reg_ack`` stays high until
        the request is seen low, and that a reset counts as low.
      - Bench run ``test=handshake``: a fast CPU, a slow CPU that changes address and data while
-       the request stays high, and a request held across a register-domain reset.
+       the request stays high, and a request held across a register-domain reset. It passes.

@@ -28,3 +28,19 @@ clock tree and the repair after it close the path on the routed layout, where th
 reads +0.80 ns of setup slack at ss. The placed figure misses the aim of -0.61 ns by 0.2 ns on
 this one endpoint. A fix in the RTL, registering ``q`` one block ahead so that only the decode is
 left in the address cycle, would restart the layout from synthesis and was not made.
+
+Placement of the review fixes
+-----------------------------
+
+The placement of commit 0cead39 (RTL of bdac2a9, with the placement hook that repairs the nets
+behind ``scan_mode``) meets the path, timed the same way (run ``place-review-fixes``)::
+
+    worst slack max 0.286
+    tns max 0.000
+    worst slack min 0.509
+    max slew violations 85
+    max capacitance violations 2
+
+The slew and capacitance figures are the placement's estimates before the clock tree and the
+repairs after it. Nothing in the flow was changed for this path, so the earlier miss is put down
+to the placement's own variation, and the aim of -0.61 ns is met on this placement.

@@ -125,7 +125,8 @@ in the pending list.
        marks the record and the search. Power and static drop are taken over each window, and
        the limit holds for both.
      - Sign-off's power and drop checks over the record window, and the same checks over the
-       search window.
+       search window. Both pass: 173.8 mW and 0.046% over the record, 143.9 mW and 0.046% over
+       the search (run ``signoff-review-fixes``, estimates with typical SRAM views).
    * - R12
      - With a synchronized reset reaching the sample side late, the sample side could leave reset
        while the CPU's request was still high, take it for a new rising edge and repeat an access

@@ -35,3 +35,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "route-final-review", "0cead39", "sign-off, partial", "+0.680", "0", "+0.084 (ff)", "0", "n/a", "n/a", ":doc:`route_clock_tree_second`"
    "views-review-fixes", "0cead39", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"
    "place-review-fixes", "0cead39", "detailed placement", "+0.286", "0", "+0.509", "n/a", "n/a", "n/a", ":doc:`place_final`"
+   "signoff-review-fixes", "0cead39", "sign-off", "+0.680", "0", "+0.084 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_review_fixes`"

@@ -18,3 +18,14 @@ so far.
 The outline was fixed from the measured areas of the routed block: 3,445.40 x 2,303.84 um for
 the die and 3,425.16 x 2,282.08 um for the core, 44.5% utilized (integration notes, Outline and
 floorplan).
+
+Changes after the freeze
+------------------------
+
+The second design review changed the RTL (R10 and R13), and the bench run ``test=reset_ack``
+then found a lost access that the alive flag fixed. Each change cites its finding, and the record
+of the review fixes lists them. The RTL now stands at commit bdac2a9: 35,686 logic cells and
+15,479 registers. On it the bench's twelve runs cover 99.4% of the lines and 98.6% of the
+branches, and catch 29 of 30 mutants over all modules and 16 of 20 in control logic (run
+``signoff-review-fixes``). Among the uncovered lines are the saturation arms of the combine unit's
+scaling, which no case drives into saturation.

@@ -91,8 +91,8 @@ register in        ``reg_req``, ``reg_write``, ``reg_addr[15:2]``,        setup 
 register in        same                                                   hold              0.552        0.375        0.288
 =================  =====================================================  ================  ===========  ===========  ===========
 
-The tracking figures are set by the clock tree. At ss the ``smp_clk`` registers sit 3.25 to 3.65 ns
-after the clock port (run ``route-final-review``), so the setup at the inputs is negative and the
+The tracking figures are set by the clock tree. At ss the ``smp_clk`` registers sit 3.24 to 3.64 ns
+after the clock port (run ``signoff-review-fixes``), so the setup at the inputs is negative and the
 hold is large.
 A top level that clocks the tracking bank at the block's insertion delay, as the integration
 notes ask, sees both shifted by that delay.

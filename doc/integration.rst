@@ -93,13 +93,15 @@ as a trunk of two ``clkbuf_16`` on a double-width, double-spacing rule. The tree
 reaches the central channel, the channels between banks, the east strip and the north region.
 The twenty SRAM clock pins are leaves of the same tree. No clock cell lies over a macro.
 ``reg_clk`` has a tree of its own. The figures below are measured by ``make check-clock`` at the
-slow corner over every sink, SRAM pins included (run ``route-no-useful-skew``):
+slow corner over every sink, SRAM pins included (run ``signoff-review-fixes``, layout of commit
+0cead39). The ``smp_clk`` tree misses the insertion limit by 0.14 ns, and the miss stands in the
+pending list:
 
 =============  ======  ==========================  =========  ======
 clock          sinks   insertion delay (ns)        skew (ns)  limit
 =============  ======  ==========================  =========  ======
-``smp_clk``    15,386  2.83 to 3.30                0.47       3.5 ns, 0.6 ns
-``reg_clk``    93      1.06 to 1.07                0.01       3.5 ns, 0.6 ns
+``smp_clk``    15,404  3.237 to 3.644              0.407      3.5 ns, 0.6 ns
+``reg_clk``    95      1.30 to 1.38                0.08       3.5 ns, 0.6 ns
 =============  ======  ==========================  =========  ======
 
 The tracking bank's registers must be clocked at about the insertion delay of the tracking port

@@ -30,3 +30,9 @@ Two faults of the routed repair came to light in these trials and were fixed:
   stays inverting.
 - A split leaf's parent could be a ``buf_1`` or ``buf_2``, which cannot drive two leaves: one gave
   2.3 ns of slew. Such a parent is upsized to ``clkbuf_8``.
+
+The final layout (commit 0cead39, with the routed repair's design-rule pass freed of
+``scan_mode``) reads, by ``make check-clock`` on the database that sign-off judged::
+
+    smp_clk: 15404 sinks, insertion delay 3.237 to 3.644 ns, skew 0.407 ns
+    reg_clk: 95 sinks, insertion delay 1.295 to 1.376 ns, skew 0.080 ns

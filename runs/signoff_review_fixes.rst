@@ -51,7 +51,7 @@ Own checks on the same layout:
    "check-reset-order", "17 endpoints, 0 outside the synchronizers"
    "check-scan (routed netlist)", "16 chains flushed"
    "bench-four-state, bench-lanes24", "BENCH PASS"
-   "check-clock", "failed: insertion delay 3.252 to 3.654 ns against 3.5, skew 0.402 ns"
+   "check-clock", "failed: insertion delay 3.237 to 3.644 ns against 3.5, skew 0.407 ns"
 
 The clock check's miss stays in the pending list (see the record of the clock tree of the new
 netlist). The block therefore passes the sign-off command but not every target of the

@@ -19,7 +19,7 @@ the north edge.
 The sign-off command passes on the routed layout of commit 0cead39 (RTL at bdac2a9): `SIGNOFF
 PASS quail_acq: 29 passed`, run signoff-review-fixes, with its record in `runs/signoff.csv`. The
 block is **not signed off** by the specification's own terms, because one target that the command
-does not measure is missed: the project's clock check reads an insertion delay of up to 3.654 ns
+does not measure is missed: the project's clock check reads an insertion delay of up to 3.644 ns
 against 3.5 ns. Figures are from that run unless the run column says otherwise. Runs are in
 `runs/index.rst`.
 
@@ -31,8 +31,8 @@ against 3.5 ns. Figures are from that run unless the run column says otherwise. 
 | size | about 37,000 cells, 24 to 32 lanes | 35,686 logic cells at 32 lanes | synth-review-fixes |
 | search throughput | <= 1,100 cycles a transform | 941 | signoff-review-fixes (bench workload) |
 | sample latency | last accumulator write by edge 8 | edge 8 in lane 0 and lane 31 | signoff-review-fixes (`make check-latency`) |
-| insertion delay, `smp_clk` | <= 3.5 ns | 3.252 to 3.654 ns (**missed**) | signoff-review-fixes (`make check-clock`) |
-| skew, `smp_clk` | <= 0.6 ns | 0.402 ns | signoff-review-fixes (`make check-clock`) |
+| insertion delay, `smp_clk` | <= 3.5 ns | 3.237 to 3.644 ns (**missed**) | signoff-review-fixes (`make check-clock`) |
+| skew, `smp_clk` | <= 0.6 ns | 0.407 ns | signoff-review-fixes (`make check-clock`) |
 | port skew at the tracking registers | within the port budgets | 0.327 ns at ss | signoff-review-fixes |
 | outline | near 3:2 at 45% | 3,445.4 x 2,303.8 um (1.50), 44.8% | signoff-review-fixes |
 | routing layers | signals on met1 to met4 | met1 to met4, grid on met4 and met5 | signoff-review-fixes |
@@ -60,7 +60,7 @@ slew misses are closed: they sat on nets that the flow's case analysis of `scan_
 its repair (run route-scan-mode-nets). The RTL stands at commit bdac2a9; a later RTL change must
 cite a report, a review finding or a failing test.
 
-Open, in `signoff/pending`: the clock check's insertion delay, 3.654 ns against 3.5 ns. The tree
+Open, in `signoff/pending`: the clock check's insertion delay, 3.644 ns against 3.5 ns. The tree
 builder made a deeper tree for the current netlist than for the frozen RTL (2.725 to 3.193 ns
 there), and three changes of its settings did not bring it under the limit (runs/route_clock_tree_second.rst).
 The locked planned size of 74,000 cells is twice the specification's 37,000 and is listed as a

@@ -118,6 +118,12 @@ above it. The top level connects to the met5 straps. The static drop limit of 2%
 each rail is the block's own share: the top level's drop comes on top of it, so the two must be
 budgeted together.
 
+The block's power is taken from the bench's sustained workload in two windows, because the lane
+array works only while a dwell records. Over the record, with samples at the full rate, it draws
+about 174 mW, and over the search about 144 mW. Both include the 4 mW of each bank and 6 mW of
+each FFT buffer that the specification assumes, and the static drop is 0.05% of the supply in
+both (run ``signoff-review-fixes``, estimates with typical SRAM views).
+
 Test
 ----
 

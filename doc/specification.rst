@@ -453,5 +453,7 @@ at most two gates before its flops.
 Floorplan
 ---------
 
-The floorplan, clock structure and power grid are described with their derivation in the
-floorplan section of the integration notes once the first placement has fixed the outline.
+The outline was fixed at RTL freeze from the routed cell, tap and macro areas (3.50 mm2) at 45%
+utilization and an aspect ratio near 3:2. The die must lie between 7.80 and 7.96 mm2, and it is
+3,445.40 x 2,303.84 um (7.94 mm2). The floorplan, clock structure and power grid are described
+with their derivation in the floorplan section of the integration notes.

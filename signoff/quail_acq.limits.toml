@@ -70,3 +70,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_transform"
 max = 1100
+
+# outline at 45% utilization near 3:2, fixed at RTL freeze from the
+# routed cell, tap and macro areas (3.50 mm2): die of about 3,445 x 2,304 um
+[[goal]]
+figure = "die_area_um2"
+min = 7800000
+max = 7960000

@@ -16,19 +16,25 @@ proc fail { message } {
   incr failures
 }
 
+# a placed tree is judged on estimated wires, a routed one on extracted wires
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getWire] != "NULL" } {
     incr routed
   }
 }
-if { $routed == 0 } {
-  fail "$::env(CHECK_DB) has no routed wires"
+if { [info exists ::env(CHECK_PLACED)] } {
+  source $::env(CHECK_PLACED)
+  estimate_parasitics -placement
+} else {
+  if { $routed == 0 } {
+    fail "$::env(CHECK_DB) has no routed wires"
+  }
+  extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)
+  set spef [file join [file dirname $::env(CHECK_DB)] clock_check.spef]
+  write_spef $spef
+  read_spef $spef
 }
-extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)
-set spef [file join [file dirname $::env(CHECK_DB)] clock_check.spef]
-write_spef $spef
-read_spef $spef
 
 # the figures are the tree's own, so the derates come off; on-chip
 # variation is judged by the timing checks
@@ -85,6 +91,77 @@ foreach clock {smp_clk reg_clk} {
   if { $skew > $max_skew } {
     fail [format "%s skew %.3f ns is over %.3f ns" $clock $skew $max_skew]
   }
+}
+
+# the drawn levels of the sample clock: the sink's arrival at the branch,
+# at the tap, at its gate or group driver, and its own
+proc upstream { iterm } {
+  set chain {}
+  while { $iterm != "NULL" } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$inst findITerm A]
+    }
+    lappend chain $input
+    set iterm $input
+  }
+  return $chain
+}
+
+proc arrival_at { iterm } {
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+}
+
+set taps [dict create]
+set tap_earliest [dict create]
+dict for {name pin} $sinks {
+  if { [lmap c [get_property $pin clocks] { get_name $c }] != "smp_clk" } {
+    continue
+  }
+  set sink [[ord::get_db_block] findITerm $name]
+  set branch ""
+  set tap ""
+  set driver ""
+  foreach input [upstream $sink] {
+    set inst_name [[$input getInst] getName]
+    set master_name [[[$input getInst] getMaster] getName]
+    if { $driver == "" && ([string match clock_group_* $inst_name] || [string match *dlclkp* $master_name]) } {
+      set driver $input
+    } elseif { [string match clock_tap_* $inst_name] } {
+      set tap $input
+    } elseif { [string match clock_branch_* $inst_name] } {
+      set branch $input
+    }
+  }
+  if { $branch == "" || $tap == "" || $driver == "" } {
+    fail "$name is not below a drawn branch, tap and driver"
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set region [string range [[$tap getInst] getName] 10 end]
+  if { ![dict exists $taps $region] || $arrival > [lindex [dict get $taps $region] end] } {
+    dict set taps $region [list $name [arrival_at $branch] [arrival_at $tap] [arrival_at $driver] $arrival]
+  }
+  if { ![dict exists $tap_earliest $region] || $early < [dict get $tap_earliest $region] } {
+    dict set tap_earliest $region $early
+  }
+}
+puts "smp_clk by tap, latest sink (ns): pin and trunk, branch, tap to driver, driver to register; earliest to latest"
+foreach region [lsort [dict keys $taps]] {
+  lassign [dict get $taps $region] latest_pin branch tap driver latest
+  set earliest [dict get $tap_earliest $region]
+  puts [format "  %-18s %6.3f %6.3f %6.3f %6.3f   %6.3f to %6.3f  %s" $region $branch \
+    [expr { $tap - $branch }] [expr { $driver - $tap }] [expr { $latest - $driver }] $earliest $latest $latest_pin]
 }
 
 if { $failures > 0 } {

@@ -67,18 +67,32 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/before_legalize.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/before_legalize.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_legalize.tcl
 
-# clock tree: a trunk from the smp_clk pin down to the row B write channel,
-# and the tree below it; timing is repaired once the SDC is read again with
-# the tree's latencies
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_trunk.tcl
+# clock tree: gates split by location and a buffer in place of a gate for
+# each group of ungated registers, then a drawn trunk with one branch to a
+# tap per sink region, from the smp_clk pin for the north and from a root
+# over the row B channel for the rest; the tree builder builds only below
+# the taps
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_structure.tcl
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_GROUP_CELL = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_GROUP_SINKS = 100
+export CLOCK_GROUP_SPAN = 400
+export CLOCK_TAP_DRIVERS = 8
+export CLOCK_TAP_SPAN = 400
+export CLOCK_REPEAT_DISTANCE = 1000
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_nets.tcl
 # no skew is spent on data paths: the tree delayed SRAM write clocks on
 # purpose and reached 4.2 ns of insertion delay against the limit of 3.5
-export CTS_ARGS = -clone_clock_gates -max_skew 0.4 -max_slew 0.25 -sink_clustering_size 40 -useful_skew 0
+export CTS_TREE_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+	-max_skew 0.2 -max_slew 0.25 -sink_clustering_size 40 -sink_clustering_max_diameter 250 -useful_skew 0 -no_gate_clones
 export CLOCK_LEAF_SLEW = 0.18
+# taps and drivers are balanced by delay cells, each the largest whose
+# delay at ss (ns, as measured ahead of a tap or a driver) fits the gap
+export CLOCK_BALANCE_TOLERANCE = 0.1
+export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 1.0 sky130_fd_sc_hd__clkdlybuf4s25_1 0.56 \
+	sky130_fd_sc_hd__clkdlybuf4s15_1 0.47 sky130_fd_sc_hd__clkbuf_2 0.28
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export CLOCKED_SDC = $(SDC_FILE)

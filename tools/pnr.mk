@@ -97,13 +97,13 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 	do-3_1_place_gp_skip_io do-3_2_place_iop))
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
-$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_trunk.tcl,\
-	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL,\
+$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_structure.tcl,\
+	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL CLOCK_GROUP_CELL CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_TAP_DRIVERS CLOCK_TAP_SPAN CLOCK_REPEAT_DISTANCE,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
-$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/after_clock_tree.tcl,\
-	PRE_CTS_TCL CTS_ARGS CLOCK_LEAF_SLEW SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
+$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/after_clock_tree.tcl,\
+	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
 	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
@@ -200,13 +200,21 @@ $(PNR)/placed.png: $(PNR)/placed.def flow/placed_image.py
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
 	  IMAGE_DEF=$(PNR)/placed.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/placed_image.py > $(PNR)/logs/placed_image.log 2>&1
 
-# insertion delay and skew of the routed tree at ss, against the
-# specification's 3.5 ns and 0.6 ns
-CLOCK_MAX_LATENCY ?= 3.5
-CLOCK_MAX_SKEW ?= 0.6
+# insertion delay and skew of the routed tree at ss, against the targets
+# of 3.3 ns and 0.45 ns, which keep margin on the specification's 3.5 ns
+# and 0.6 ns for the ECO on a frozen tree
+CLOCK_MAX_LATENCY ?= 3.3
+CLOCK_MAX_SKEW ?= 0.45
 PNR_CLOCK_CHECK = CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(1) CHECK_SDC=$(PNR_SDC) \
 	CHECK_RC_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	CHECK_MAX_LATENCY=$(2) CHECK_MAX_SKEW=$(3) $(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
+
+# the same figures for the built tree before routing, on estimated wires
+.PHONY: clock-levels
+clock-levels: $(PNR)/4_cts.odb
+	CHECK_PLACED=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  $(call PNR_CLOCK_CHECK,$<,$(CLOCK_MAX_LATENCY),$(CLOCK_MAX_SKEW)) > $(PNR)/logs/clock_levels.log 2>&1; \
+	  status=$$?; grep -v '^read \|generated-by\|^\[INFO' $(PNR)/logs/clock_levels.log; exit $$status
 
 .PHONY: check-clock check-clock-fails
 check-clock: $(PNR)/6_final.odb
@@ -228,5 +236,5 @@ $(PNR)/routed.png: $(PNR)/final.def flow/routed_image.py
 	IMAGE_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix $(PNR_ABS)/lef/,$(PNR_SRAM_LEFS))" \
-	  IMAGE_CLOCK_NETS="clknet_ reg_clk" IMAGE_TRUNK_NETS="clock_trunk_ smp_clk" \
+	  IMAGE_CLOCK_NETS="clknet_ reg_clk" IMAGE_TRUNK_NETS="clock_trunk_ clock_branch_ smp_clk" \
 	  IMAGE_DEF=$(PNR)/final.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/routed_image.py > $(PNR)/logs/routed_image.log 2>&1

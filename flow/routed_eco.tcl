@@ -49,7 +49,8 @@ proc centroid { iterms } {
 }
 
 set slow_leaves {}
-foreach net [get_nets -quiet clknet_leaf_*] {
+set leaf_nets [lsort -unique [lmap net [get_nets -of_objects [all_registers -edge_triggered -clock_pins]] { get_full_name $net }]]
+foreach net [get_nets $leaf_nets] {
   set slew [sink_slew $net]
   if { $slew > $::env(ECO_LEAF_SLEW) } {
     lappend slow_leaves [get_full_name $net]
@@ -118,7 +119,7 @@ foreach leaf $slow_leaves {
   set driver [$driver_pin getInst]
   set input_net [[lindex [lmap iterm [$driver getITerms] { if { ![$iterm isInputSignal] } continue; set iterm }] 0] getNet]
   set sinks [lmap iterm [$db_net getITerms] { if { $iterm == $driver_pin } continue; set iterm }]
-  if { [llength $sinks] < 2 } {
+  if { [llength $sinks] < 2 || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName]] } {
     continue
   }
 

@@ -52,19 +52,20 @@ if {$sdc_mode eq "shift"} {
 } else {
     set test_level 0
 }
-# The flow sets SDC_TEST_CONTROLS=free to leave scan_en free, so that it buffers its net and repairs the
-# shift paths too. scan_mode stays held there: left free, its paths through the reset bypass into every
-# reset pin and port register were timed as if it switched. Sign-off sets SIGNOFF_MODE and holds both.
-set hold_test_controls 1
-if {[info exists ::env(SDC_TEST_CONTROLS)] && $::env(SDC_TEST_CONTROLS) eq "free"
-        && ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]} {
-    set hold_test_controls 0
-}
-# scan_en and scan_mode are static in each mode: low in functional operation, high while the chains shift
+set in_flow [expr {[info exists ::env(SDC_TEST_CONTROLS)] && $::env(SDC_TEST_CONTROLS) eq "free"
+        && ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE]}]
+
+# scan_mode is static in each mode: low in functional operation, high while the chains shift. Left
+# free, its paths through the reset bypass into every reset pin and port register were timed as if
+# it switched.
 set_case_analysis $test_level [get_ports scan_mode]
-if {$hold_test_controls} {
-    # scan_en is held as scan_mode is, except where the flow leaves it free
-    set_case_analysis $test_level [get_ports scan_en]
+
+# scan_en stays free in the shift mode, so that its tree to every scan flop is timed at the shift
+# clock. The flow sets SDC_TEST_CONTROLS=free to leave it free in the functional mode as well, so
+# that the net is buffered and the shift paths repaired at the sample period.
+if {$sdc_mode eq "func" && !$in_flow} {
+    # scan_en is low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # drive and load
@@ -122,12 +123,12 @@ set_output_delay {*}$reg_edge -max [expr {$test_share * $reg_period}] $reg_scan_
 set_output_delay {*}$reg_edge -min 0.0 $reg_scan_output
 
 # scan controls reach both domains, and -add_delay keeps both clocks when the file is read again after the tree.
-# Left free in the flow, they keep the sample clock alone: on reg_clk their paths into the sample domain
-# would count as crossings, with 3.2 ns for the whole scan-enable tree.
+# The flow gives them the sample clock alone: on reg_clk their paths into the sample domain would count as
+# crossings, with 3.2 ns of the functional period for the whole scan-enable tree.
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$smp_edge -max [expr {$test_share * $smp_period}] -add_delay $test_controls
 set_input_delay {*}$smp_edge -min 0.0 -add_delay $test_controls
-if {$hold_test_controls} {
+if {!$in_flow} {
     set_input_delay {*}$reg_edge -max [expr {$test_share * $reg_period}] -add_delay $test_controls
     set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_controls
 }

@@ -130,4 +130,5 @@ Test
 Full scan uses 16 chains, 15 on ``smp_clk`` and one on ``reg_clk``, from ``scan_in[i]`` to
 ``scan_out[i]``. The chain order is written by the flow to ``build/pnr/scan_chains.txt``.
 ``scan_mode`` must be 1 and ``scan_en`` 1 while shifting, with the 40 ns scan clock on both
-clock ports. In functional mode both are 0.
+clock ports. ``scan_en`` is 0 for capture cycles and is timed with an input delay of up to 18 ns
+(45% of the shift clock) against either clock port. In functional mode both are 0.

@@ -26,7 +26,7 @@ port                   dir   width  clock       function
 ``reg_wdata``          in    32     reg_clk     write data
 ``reg_ack``            out   1      reg_clk     access acknowledge (four-phase)
 ``reg_rdata``          out   32     reg_clk     read data, valid while ``reg_ack`` is high
-``scan_en``            in    1      static      scan shift enable
+``scan_en``            in    1      shift       scan shift enable
 ``scan_mode``          in    1      static      test mode
 ``scan_in``            in    16     shift       scan chain inputs
 ``scan_out``           out   16     shift       scan chain outputs
@@ -238,6 +238,8 @@ Scan
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so ``smp_rst_n`` and ``reg_rst_n``
 reach the flops directly, and every SRAM chip select is held inactive. With ``scan_en`` high the
-clock gates are open and the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+clock gates are open and the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``. With
+``scan_en`` low the flops capture their functional inputs. ``scan_en`` may change in any cycle of
+the shift clock and is timed against both clock ports, while ``scan_mode`` stays high. Chains 0 to
 14 are clocked by ``smp_clk`` and chain 15 by ``reg_clk``. ``scan_out`` is 0 in the RTL, which has
 no chains.

@@ -427,8 +427,17 @@ units (search phase) and the register file (write strobe).
 mode          ``scan_mode``  ``scan_en``  timed
 ============  =============  ===========  ===========================================
 ``func``      0              0            both functional clocks, port budgets
-``shift``     1              1            40 ns on both clock ports, scan chains
+``shift``     1              free         40 ns on both clock ports, scan chains,
+                                          ``scan_en`` to every scan-enable pin
 ============  =============  ===========  ===========================================
+
+``scan_en`` switches between shift and capture cycles, so it is not held in the shift mode. It
+takes the test budget below as an input delay on both clocks. Each scan-enable pin is then
+timed against its own clock, and against the other clock within the bound of the crossings
+between the domains. With ``scan_en`` free, the functional inputs of the flops are live in that
+mode, and the register-port synchronizers and held words, and the reset pins behind the bypass,
+are crossings of the shift mode too. The flow leaves ``scan_en`` free in the functional mode and
+times it on ``smp_clk`` alone, at the sample period, which is the stricter budget for its tree.
 
 Timing budgets
 --------------

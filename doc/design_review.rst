@@ -3,10 +3,11 @@ Quail-ACQ design review
 
 The implementation plan was reviewed before design work, against the requirements alone, by
 reviewers who had no part in it (R1 to R9). A second reading of the plan against the requirements,
-after the first layout, gave R10 to R14; nothing was run for it. Each finding came with a failing
-case. The plan and this specification were corrected for each. The table records the findings,
-their fixes, and the test or run that covers each. A test named here that has not passed yet stands
-in the pending list.
+after the first layout, gave R10 to R14; nothing was run for it. A reading of the plan's section on
+closure and the north revision, against the requirements and the landed layout, gave C1 to C4.
+Each finding came with a failing case. The plan and this specification were corrected for each.
+The table records the findings, their fixes, and the test or run that covers each. A test named
+here that has not passed yet stands in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,18 @@ in the pending list.
        the request is seen low, and that a reset counts as low.
      - Bench run ``test=handshake``: a fast CPU, a slow CPU that changes address and data while
        the request stays high, and a request held across a register-domain reset. It passes.
+   * - C4
+     - With ``scan_en`` free in the shift mode the functional inputs of the flops are live while
+       the chains shift, so the first stage of each register-port synchronizer sees the other
+       domain. Sign-off held ``scan_en`` in both modes, so that mode's crossings were never
+       searched and the scan-enable tree was timed nowhere.
+     - medium
+     - ``scan_en`` is held low in the functional mode only. In the shift mode it is free and
+       timed at the shift clock, with the test budget as input delay on both clocks.
+       ``scan_mode`` stays held. The crossings of the shift mode (register-port synchronizers and
+       held words, resets behind the bypass) all fall under entries that the configuration
+       already had.
+     - A partial sign-off of timing, electrical and crossings, on the old and the new constraints
+       (run ``scan-enable-timing``). Both pass. After the change 15,497 scan-enable pins are
+       timed, the worst at +10.51 ns setup (ss) and +1.35 ns hold (ff), and the shift mode's
+       1,249 crossings have no unlisted one.

@@ -36,3 +36,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "views-review-fixes", "0cead39", "hand-off views", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_first`"
    "place-review-fixes", "0cead39", "detailed placement", "+0.286", "0", "+0.509", "n/a", "n/a", "n/a", ":doc:`place_final`"
    "signoff-review-fixes", "0cead39", "sign-off", "+0.680", "0", "+0.084 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_review_fixes`"
+   "scan-enable-timing", "0900dc7", "sign-off, partial", "+10.508 (shift)", "0", "+0.084 (ff)", "n/a", "n/a", "n/a", ":doc:`scan_enable_timing`"

@@ -9,8 +9,9 @@ SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 BANK = sky130_sram_2kbyte_1rw1r_32x512_8
 FFT_BUFFER = sky130_sram_1kbyte_1rw1r_32x256_8
 
-# inputs; the SDC leaves scan_en and scan_mode free in the flow, so that
-# their nets are buffered and the shift paths repaired
+# inputs; the SDC leaves scan_en free in the flow, so that its net is
+# buffered and the shift paths repaired, and holds scan_mode, which only
+# the repair hooks free
 export SDC_FILE = $(PROJECT_DIR)/constraints/quail_acq.sdc
 export SDC_TEST_CONTROLS = free
 # the SRAM LEFs are run-time copies that give every input pin a gate area,

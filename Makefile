@@ -76,13 +76,14 @@ ci:
 	test $$fail -eq 0
 
 # sign-off: every stage to the GDS, the sign-off command, then the project's
-# own checks; each check runs even when an earlier one failed
+# own checks; each check runs even when an earlier one failed. SIGNOFF_FLAGS
+# passes --record or --release to the whole run
 OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	@fail=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || fail=$$((fail+1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || fail=$$((fail+1)); \
 	echo "signoff: power and drop over the search window"; \
 	signoff run $(SIGNOFF_CONFIG) -D window=search --only power,ir -j $(THREADS) --out $(BUILD)/signoff/search \
 	  || fail=$$((fail+1)); \

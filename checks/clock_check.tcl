@@ -148,7 +148,7 @@ dict for {name pin} $sinks {
   }
   set arrival [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  set region [string range [[$tap getInst] getName] 10 end]
+  regsub {^clock_tap_buffer_} [[$tap getInst] getName] {} region
   if { ![dict exists $taps $region] || $arrival > [lindex [dict get $taps $region] end] } {
     dict set taps $region [list $name [arrival_at $branch] [arrival_at $tap] [arrival_at $driver] $arrival]
   }

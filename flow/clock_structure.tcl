@@ -198,7 +198,7 @@ set group_index 0
 proc add_group_driver { sinks } {
   upvar 1 block block group_master group_master group_index group_index tap_loads tap_loads
   lassign [centroid $sinks] x y
-  set driver [place_clock_cell $block $group_master clock_group_$group_index $x $y]
+  set driver [place_clock_cell $block $group_master clock_group_buffer_$group_index $x $y]
   set net [clock_net_create $block clock_group_$group_index]
   [$driver findITerm X] connect $net
   foreach sink $sinks {
@@ -224,12 +224,12 @@ utl::info FLW 971 "$group_index group drivers for ungated registers and macros"
 # trunk: one buffer at the pin feeds the branches of the north region,
 # and a second drives the trunk down to the root over the row B channel
 # that the pin stands above, where the other branches start
-set trunk [place_clock_cell $block $trunk_master clock_trunk_0 $pin_x [expr { [$core yMax] - $row_height }]]
+set trunk [place_clock_cell $block $trunk_master clock_trunk_buffer_0 $pin_x [expr { [$core yMax] - $row_height }]]
 [$trunk findITerm A] connect $clock_net
 set trunk_net [clock_net_create $block clock_trunk_0]
 [$trunk findITerm X] connect $trunk_net
 set north_root_y [expr { [$core yMax] - 2 * $row_height }]
-set descent [place_clock_cell $block $trunk_master clock_trunk_1 $pin_x $north_root_y]
+set descent [place_clock_cell $block $trunk_master clock_trunk_buffer_1 $pin_x $north_root_y]
 [$descent findITerm A] connect $trunk_net
 set descent_net [clock_net_create $block clock_trunk_1]
 [$descent findITerm X] connect $descent_net
@@ -249,7 +249,7 @@ dict for {region drivers} $tap_loads {
     set root_net $descent_net
     set step 1
   }
-  set branch [place_clock_cell $block $trunk_master clock_branch_$region $pin_x [expr { $root_y + $step * (1 + $branch_index) * $row_height }]]
+  set branch [place_clock_cell $block $trunk_master clock_branch_buffer_$region $pin_x [expr { $root_y + $step * (1 + $branch_index) * $row_height }]]
   [$branch findITerm A] connect $root_net
   lappend clock_cells $branch
   incr branch_index
@@ -272,7 +272,7 @@ dict for {region drivers} $tap_loads {
     set net [clock_net_create $block clock_branch_${region}_$stage]
     [$driver findITerm X] connect $net
     lappend held_nets $net
-    set driver [place_clock_cell $block $trunk_master clock_repeater_${region}_$stage $x $y]
+    set driver [place_clock_cell $block $trunk_master clock_repeater_buffer_${region}_$stage $x $y]
     [$driver findITerm A] connect $net
     lappend clock_cells $driver
   }
@@ -284,7 +284,7 @@ dict for {region drivers} $tap_loads {
   set part_index 0
   foreach part [bisect $drivers $tap_limit $tap_span] {
     lassign [centroid $part] tap_x tap_y
-    set tap [place_clock_cell $block $trunk_master clock_tap_${region}_$part_index $tap_x $tap_y]
+    set tap [place_clock_cell $block $trunk_master clock_tap_buffer_${region}_$part_index $tap_x $tap_y]
     [$tap findITerm A] connect $branch_net
     lappend clock_cells $tap
     set tap_net [clock_net_create $block clock_tap_${region}_$part_index]

@@ -120,3 +120,4 @@ export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_16
 export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8
+export ECO_CLOCK_TRIM_MARGIN = 0.15

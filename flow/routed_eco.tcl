@@ -179,6 +179,14 @@ foreach leaf $slow_leaves {
     utl::info FLW 975 "[$parent getName] upsized from $parent_master to $::env(ECO_PARENT_CELL)"
   }
 }
+# the drivers are balanced once more on the extracted wires, which the
+# placement's estimate behind the first balance did not know; a cell must
+# leave ECO_CLOCK_TRIM_MARGIN of the gap, because the derated delay of a
+# cell on extracted wires runs above the figure it was chosen by
+source [file join [file dirname [info script]] clock_balance.tcl]
+set trimmed [balance_inputs [clock_driver_inputs] 1 0 $::env(ECO_CLOCK_TRIM_MARGIN)]
+utl::info FLW 976 "$trimmed delay cells ahead of clock drivers on the extracted wires"
+
 if { $setup_before < 0 || $hold_before < 0 } {
   repair_timing_helper
 }

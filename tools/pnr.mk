@@ -57,11 +57,13 @@ $(PNR_STAMPS)/rtl.stamp: $(RTL_FILES) FORCE
 pnr_empty :=
 pnr_space := $(pnr_empty) $(pnr_empty)
 
-# each stage's own settings, as written in the flow configuration
+# each stage's own settings, as written in the flow configuration, with
+# the continuation lines of a setting that spans several
 define stage_settings
 $(PNR_STAMPS)/$(1).settings: $(PNR_CONFIG) FORCE
 	@mkdir -p $$(dir $$@)
-	@grep -E '^export ($(subst $(pnr_space),|,$(strip $(2)))) ' $(PNR_CONFIG) > $$@.new || true
+	@awk '/^export ($(subst $(pnr_space),|,$(strip $(2)))) / { keep = 1 } keep { print } !/\\$$$$/ { keep = 0 }' \
+	  $(PNR_CONFIG) > $$@.new
 	@if cmp -s $$@ $$@.new; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
@@ -102,14 +104,14 @@ $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
-$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/after_clock_tree.tcl,\
+$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/after_clock_tree.tcl,\
 	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
 	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/before_legalize.tcl,\
+$(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/clock_balance.tcl flow/before_legalize.tcl,\
 	POST_DENSITY_FILL_TCL ECO_FILL_CELLS ECO_RC_SLOW ECO_RC_FAST ECO_VIA_OHMS ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL MACRO_HALO,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb
@@ -200,13 +202,14 @@ $(PNR)/placed.png: $(PNR)/placed.def flow/placed_image.py
 	  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef" \
 	  IMAGE_DEF=$(PNR)/placed.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/placed_image.py > $(PNR)/logs/placed_image.log 2>&1
 
-# insertion delay and skew of the routed tree at ss, against the targets
+# insertion delay and skew of the routed tree at ss with the maximum RC
+# rules that sign-off takes at that corner, against the targets
 # of 3.3 ns and 0.45 ns, which keep margin on the specification's 3.5 ns
 # and 0.6 ns for the ECO on a frozen tree
 CLOCK_MAX_LATENCY ?= 3.3
 CLOCK_MAX_SKEW ?= 0.45
 PNR_CLOCK_CHECK = CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(1) CHECK_SDC=$(PNR_SDC) \
-	CHECK_RC_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	CHECK_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	CHECK_MAX_LATENCY=$(2) CHECK_MAX_SKEW=$(3) $(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
 
 # the same figures for the built tree before routing, on estimated wires

@@ -1,0 +1,103 @@
+foreach lef $::env(NORTH_LEFS) {
+  read_lef $lef
+}
+read_def $::env(NORTH_DIR)/patched.def
+set_thread_count $::env(NORTH_THREADS)
+
+set block [ord::get_db_block]
+set file [open $::env(NORTH_DIR)/changed_nets.txt]
+set changed [split [string trim [read $file]] "\n"]
+close $file
+
+# The router also moves wires of nets that it was not asked to route, clock wires included, whatever
+# their wire type or dont_touch. Every net outside the change is held by turning its wires into
+# special wires, which the router leaves alone, and the change is spliced back into the patched DEF.
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc hold_net { net } {
+  global shapes shape
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { [$shape isVia] } {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if { $via == "NULL" } {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      # a patch with odd sides has no centre line in DEF, so it grows by one unit here; held
+      # wires are obstacles only and are not written back
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if { ($x1 - [$shape xMin]) % 2 && ($y1 - [$shape yMin]) % 2 } {
+        incr x1
+        incr y1
+      }
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] $x1 $y1 NONE
+    }
+    incr count
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $count
+}
+
+# clock nets first
+set held_clock 0
+set held_other 0
+set clock_shapes [dict create]
+foreach kind {clock other} {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [$net getName] in $changed } {
+      continue
+    }
+    if { ($kind == "clock") != ([$net getSigType] == "CLOCK") } {
+      continue
+    }
+    set count [hold_net $net]
+    if { $kind == "clock" } {
+      dict set clock_shapes [$net getName] $count
+      incr held_clock
+    } else {
+      incr held_other
+    }
+  }
+}
+utl::info FLW 986 "$held_clock clock nets and $held_other other nets held as special wires"
+
+foreach name $changed {
+  set net [$block findNet $name]
+  if { [$net isSpecial] || [$net getWire] != "NULL" } {
+    utl::error FLW 987 "changed net $name still has wires"
+  }
+}
+
+# route the change
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
+global_route -verbose
+detailed_route -output_drc $::env(NORTH_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas of the new wires: repaired where the router left any, then routed again
+set antenna_nets [check_antennas -report_file $::env(NORTH_DIR)/antennas.rpt]
+if { $antenna_nets != 0 } {
+  utl::error FLW 988 "the rerouted nets break antenna rules: see $::env(NORTH_DIR)/antennas.rpt"
+}
+
+# the held clock wires must come out as they went in
+foreach name [dict keys $clock_shapes] {
+  set count 0
+  foreach swire [[$block findNet $name] getSWires] {
+    incr count [llength [$swire getWires]]
+  }
+  if { $count != [dict get $clock_shapes $name] } {
+    utl::error FLW 989 "clock net $name has $count shapes after routing, [dict get $clock_shapes $name] before"
+  }
+}
+
+write_def $::env(NORTH_DIR)/routed.def

@@ -35,7 +35,11 @@ module latency_tb;
   wire         trk_handoff_valid;
   wire  [15:0] scan_out;
 
+`ifdef LATENCY_NETLIST
+  quail_acq dut (
+`else
   quail_acq #(.LANES(LANES)) dut (
+`endif
     .smp_clk          (smp_clk),
     .smp_rst_n        (smp_rst_n),
     .reg_clk          (reg_clk),
@@ -56,6 +60,50 @@ module latency_tb;
     .scan_in          (16'h0000),
     .scan_out         (scan_out)
   );
+
+  // registers that the bench watches: by hierarchy in the RTL, by flop in a netlist, where
+  // the operand of a lane is found from its group's registers as the array selects it
+  wire [31:0] port_count;
+  wire [15:0] port_data;
+  wire [2:0]  control_phase;
+  wire [31:0] wiped;
+  wire [31:0] root;
+  wire [7:0]  group_a_i [2];
+  wire [7:0]  group_a_q [2];
+  wire [7:0]  group_b_i [2];
+  wire [7:0]  group_b_q [2];
+  wire [1:0]  lane_enable;
+  wire [15:0] lane_operand [2];
+
+`ifdef LATENCY_NETLIST
+  wire [1:0] group_enable;
+  wire [1:0] group_b;
+  `include "latency_probes.svh"
+  for (genvar j = 0; j < 2; j++) begin : g_watched
+    assign lane_enable[j] = group_enable[j];
+    assign lane_operand[j] = group_b[j] ? {group_b_i[j], group_b_q[j]} : {group_a_i[j], group_a_q[j]};
+  end
+`else
+  assign port_count = dut.u_track_port.sample_count;
+  assign port_data = dut.u_track_port.sample_data;
+  assign control_phase = control_phase;
+  assign wiped = {dut.u_wipeoff.wipe_a_i, dut.u_wipeoff.wipe_a_q, dut.u_wipeoff.wipe_b_i, dut.u_wipeoff.wipe_b_q};
+  assign root = {dut.u_lane_array.sample_root_a_i, dut.u_lane_array.sample_root_a_q,
+                 dut.u_lane_array.sample_root_b_i, dut.u_lane_array.sample_root_b_q};
+  assign group_a_i[0] = dut.u_lane_array.g_group[0].sample_group_a_i;
+  assign group_a_q[0] = dut.u_lane_array.g_group[0].sample_group_a_q;
+  assign group_b_i[0] = dut.u_lane_array.g_group[0].sample_group_b_i;
+  assign group_b_q[0] = dut.u_lane_array.g_group[0].sample_group_b_q;
+  assign group_a_i[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_a_i;
+  assign group_a_q[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_a_q;
+  assign group_b_i[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_b_i;
+  assign group_b_q[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_b_q;
+  assign lane_enable[0] = dut.u_lane_array.g_lane[0].u_lane.pair_enable;
+  assign lane_enable[1] = dut.u_lane_array.g_lane[LAST].u_lane.pair_enable;
+  assign lane_operand[0] = {dut.u_lane_array.g_lane[0].u_lane.operand_i, dut.u_lane_array.g_lane[0].u_lane.operand_q};
+  assign lane_operand[1] = {dut.u_lane_array.g_lane[LAST].u_lane.operand_i,
+                            dut.u_lane_array.g_lane[LAST].u_lane.operand_q};
+`endif
 
   initial begin
     void'($value$plusargs("period_ns=%f", smp_period));
@@ -89,7 +137,7 @@ module latency_tb;
       @(negedge smp_clk);
       trk_sample_valid = 1'b1;
       trk_sample = '0;
-      if (marking && dut.u_track_port.sample_count == 32'(START_COUNT + MARK_OFFSET)) begin
+      if (marking && port_count == 32'(START_COUNT + MARK_OFFSET)) begin
         trk_sample = MARK;
         marking = 1'b0;
         -> mark_sent;
@@ -102,15 +150,8 @@ module latency_tb;
   end
 
   // the lane writes its ring on the next edge, with an operand of the mark
-  function automatic bit lane_write(input int lane);
-    case (lane)
-      0: return dut.u_lane_array.g_lane[0].u_lane.pair_enable &&
-                ({dut.u_lane_array.g_lane[0].u_lane.operand_i,
-                  dut.u_lane_array.g_lane[0].u_lane.operand_q} !== '0);
-      default: return dut.u_lane_array.g_lane[LAST].u_lane.pair_enable &&
-                      ({dut.u_lane_array.g_lane[LAST].u_lane.operand_i,
-                        dut.u_lane_array.g_lane[LAST].u_lane.operand_q} !== '0);
-    endcase
+  function automatic bit lane_write(input int watched);
+    return lane_enable[watched] && (lane_operand[watched] !== '0);
   endfunction
 
   int port_edge = 0;
@@ -144,13 +185,13 @@ module latency_tb;
       begin
         repeat (4 * TIMEOUT_SAMPLES) @(negedge smp_clk);
         $fatal(1, "sample latency: the marked sample was never sent, the dwell is in phase %0d",
-               dut.u_control.phase);
+               control_phase);
       end
     join_any
     disable fork;
-    if (dut.u_control.phase != 3'd4)
+    if (control_phase != 3'd4)
       $fatal(1, "sample latency: the marked sample arrives in phase %0d, not in the record",
-             dut.u_control.phase);
+             control_phase);
 
     // Edge n is the n-th rising edge after the mark is driven on the port. A stage holds the mark
     // from the first edge on which it differs from zero.
@@ -158,26 +199,18 @@ module latency_tb;
       writes[j] = 0;
       last_write[j] = 0;
       write_edges[j] = "";
-      pending[j] = lane_write(lanes[j]);
+      pending[j] = lane_write(j);
     end
     for (int n = 1; n <= WATCH_EDGES; n++) begin
       @(negedge smp_clk);
-      if (port_edge == 0 && dut.u_track_port.sample_data === MARK) port_edge = n;
-      if (wipe_edge == 0 && {dut.u_wipeoff.wipe_a_i, dut.u_wipeoff.wipe_a_q,
-                             dut.u_wipeoff.wipe_b_i, dut.u_wipeoff.wipe_b_q} !== '0)
+      if (port_edge == 0 && port_data === MARK) port_edge = n;
+      if (wipe_edge == 0 && wiped !== '0)
         wipe_edge = n;
-      if (root_edge == 0 && {dut.u_lane_array.sample_root_a_i, dut.u_lane_array.sample_root_a_q,
-                             dut.u_lane_array.sample_root_b_i, dut.u_lane_array.sample_root_b_q} !== '0)
+      if (root_edge == 0 && root !== '0)
         root_edge = n;
-      if (group_edge == 0 && {dut.u_lane_array.g_group[0].sample_group_a_i,
-                              dut.u_lane_array.g_group[0].sample_group_b_i,
-                              dut.u_lane_array.g_group[0].sample_group_a_q,
-                              dut.u_lane_array.g_group[0].sample_group_b_q} !== '0)
+      if (group_edge == 0 && {group_a_i[0], group_b_i[0], group_a_q[0], group_b_q[0]} !== '0)
         group_edge = n;
-      if (last_group_edge == 0 && {dut.u_lane_array.g_group[LAST_GROUP].sample_group_a_i,
-                                   dut.u_lane_array.g_group[LAST_GROUP].sample_group_b_i,
-                                   dut.u_lane_array.g_group[LAST_GROUP].sample_group_a_q,
-                                   dut.u_lane_array.g_group[LAST_GROUP].sample_group_b_q} !== '0)
+      if (last_group_edge == 0 && {group_a_i[1], group_b_i[1], group_a_q[1], group_b_q[1]} !== '0)
         last_group_edge = n;
       foreach (writes[j]) begin
         if (pending[j]) begin
@@ -185,7 +218,7 @@ module latency_tb;
           last_write[j] = n;
           write_edges[j] = {write_edges[j], $sformatf(" %0d", n)};
         end
-        pending[j] = lane_write(lanes[j]);
+        pending[j] = lane_write(j);
       end
     end
 

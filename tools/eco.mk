@@ -73,3 +73,86 @@ $(NORTH)/final.gds: $(NORTH)/6_final.odb
 	GDS_IN=$(NORTH)/6_final.gds GDS_OUT=$@ $(PYTHON_EXE) flow/pin_datatype.py
 
 north: $(NORTH)/final.gds $(NORTH)/final.def $(NORTH)/6_final.v
+
+# the revision's own checks
+
+.PHONY: check-north-pins check-north-pins-fails check-north-clock check-north-clock-fails \
+	check-north-scan check-north-latency check-north-latency-fails
+
+NORTH_CHECK_DIR := $(BUILD)/checks/north
+NORTH_PIN_CHECK = CHECK_LEFS="$(NORTH_LEFS)" CHECK_DEF=$(1) CHECK_PIN_ORDER=$(2) \
+	$(NORTH_LAYPNR) -no_init -exit checks/north_pins_check.tcl
+
+# north pin order against the committed file
+check-north-pins: $(NORTH)/final.def $(NORTH_PIN_ORDER)
+	@mkdir -p $(NORTH_CHECK_DIR)
+	@$(call NORTH_PIN_CHECK,$<,$(NORTH_PIN_ORDER)) > $(NORTH_CHECK_DIR)/pins.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^north pin check' $(NORTH_CHECK_DIR)/pins.log; exit $$status
+
+# an order file with the third and fourth pins swapped must fail on both
+check-north-pins-fails: $(NORTH)/final.def $(NORTH_PIN_ORDER)
+	@mkdir -p $(NORTH_CHECK_DIR)
+	awk -F, 'NR == 4 { third = $$0; next } NR == 5 { print; print third; next } { print }' $(NORTH_PIN_ORDER) | \
+	  awk -F, 'BEGIN { OFS = "," } NR > 1 { $$5 = NR - 1 } { print }' > $(NORTH_CHECK_DIR)/swapped.csv
+	@if $(call NORTH_PIN_CHECK,$<,$(NORTH_CHECK_DIR)/swapped.csv) > $(NORTH_CHECK_DIR)/pins_swapped.log 2>&1; then \
+	  echo "check-north-pins passed an order with two pins swapped"; exit 1; fi
+	@third=$$(sed -n 4p $(NORTH_PIN_ORDER) | cut -d, -f1); fourth=$$(sed -n 5p $(NORTH_PIN_ORDER) | cut -d, -f1); \
+	  grep -qF "FAIL: pin 3 from the north-east corner is $$third, the order says $$fourth" $(NORTH_CHECK_DIR)/pins_swapped.log && \
+	  grep -qF "FAIL: pin 4 from the north-east corner is $$fourth, the order says $$third" $(NORTH_CHECK_DIR)/pins_swapped.log && \
+	  echo "check-north-pins failed the order with $$third and $$fourth swapped"
+
+# clock sinks of the base and the revision at ss, derates off, on extracted wires
+NORTH_CLOCK_TOLERANCE_PS ?= 10
+NORTH_CLOCK_SINKS = CHECK_LIBS="$(NORTH_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(NORTH_SRAM_LIBS)" \
+	CHECK_LEFS="$(NORTH_LEFS)" CHECK_DEF=$(1) CHECK_SDC=$(2) CHECK_OUT=$(3) \
+	CHECK_RC_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	$(NORTH_LAYPNR) -no_init -exit checks/clock_sinks.tcl > $(3:.tsv=.log) 2>&1 || \
+	{ grep -v '^read \|generated-by' $(3:.tsv=.log) | tail -20; exit 1; }
+
+$(NORTH_CHECK_DIR)/clock_base.tsv: $(NORTH_BASE)/final.def constraints/quail_acq.sdc checks/clock_sinks.tcl
+	@mkdir -p $(dir $@)
+	$(call NORTH_CLOCK_SINKS,$<,constraints/quail_acq.sdc,$@)
+
+$(NORTH_CHECK_DIR)/clock_north.tsv: $(NORTH)/final.def $(NORTH_SDC) checks/clock_sinks.tcl
+	@mkdir -p $(dir $@)
+	$(call NORTH_CLOCK_SINKS,$<,$(NORTH_SDC),$@)
+
+check-north-clock: $(NORTH_CHECK_DIR)/clock_base.tsv $(NORTH_CHECK_DIR)/clock_north.tsv checks/clock_compare.py
+	python3 checks/clock_compare.py --base $< --revision $(NORTH_CHECK_DIR)/clock_north.tsv \
+	  --tolerance-ps $(NORTH_CLOCK_TOLERANCE_PS)
+
+# a base whose first sink arrives 11 ps later and whose second has an 11 ps slower clock pin must
+# fail on both
+check-north-clock-fails: $(NORTH_CHECK_DIR)/clock_base.tsv $(NORTH_CHECK_DIR)/clock_north.tsv checks/clock_compare.py
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$3 = sprintf("%.4f", $$3 + 0.011) } \
+	  NR == 3 { $$4 = sprintf("%.4f", $$4 + 0.011) } { print }' $< > $(NORTH_CHECK_DIR)/clock_perturbed.tsv
+	@if python3 checks/clock_compare.py --base $(NORTH_CHECK_DIR)/clock_perturbed.tsv \
+	  --revision $(NORTH_CHECK_DIR)/clock_north.tsv --tolerance-ps $(NORTH_CLOCK_TOLERANCE_PS) \
+	  > $(NORTH_CHECK_DIR)/clock_perturbed.log; then \
+	  echo "check-north-clock passed a base with two sinks moved by 11 ps"; exit 1; fi
+	@first=$$(sed -n 2p $< | cut -f1); second=$$(sed -n 3p $< | cut -f1); \
+	  grep -qF "FAIL: $$first arrival" $(NORTH_CHECK_DIR)/clock_perturbed.log && \
+	  grep -qF "FAIL: $$second slew" $(NORTH_CHECK_DIR)/clock_perturbed.log && \
+	  echo "check-north-clock failed the perturbed base on $$first and $$second"
+
+# scan flush of every chain on the revision's netlist
+check-north-scan: $(NORTH)/6_final.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$< SCAN_CHAIN_FILE=$(NORTH_BASE)/scan_chains.txt \
+	  CHECK_DIR=$(NORTH_CHECK_DIR)
+
+# sample latency on the revision's netlist, whose watched registers are found by their flops;
+# the netlist has 32 lanes, so its last lane group is group 3
+check-north-latency: $(NORTH)/6_final.v $(CHECK_SRAM_MODELS) checks/latency_probes.py
+	@mkdir -p $(NORTH_CHECK_DIR)/latency
+	python3 checks/latency_probes.py --netlist $< --last-group 3 --out $(NORTH_CHECK_DIR)/latency/latency_probes.svh
+	@$(call latency_run,-DLATENCY_NETLIST +incdir+$(NORTH_CHECK_DIR)/latency $<,$(NORTH_CHECK_DIR)/latency,$(NORTH_CHECK_DIR)/latency/run.log,$(LATENCY_LIMIT))
+
+# the same run held to seven edges must fail on both lanes
+check-north-latency-fails: $(NORTH)/6_final.v $(CHECK_SRAM_MODELS) checks/latency_probes.py
+	@mkdir -p $(NORTH_CHECK_DIR)/latency_tight
+	python3 checks/latency_probes.py --netlist $< --last-group 3 --out $(NORTH_CHECK_DIR)/latency_tight/latency_probes.svh
+	@if $(call latency_run,-DLATENCY_NETLIST +incdir+$(NORTH_CHECK_DIR)/latency_tight $<,$(NORTH_CHECK_DIR)/latency_tight,$(NORTH_CHECK_DIR)/latency_tight/run.log,7); then \
+	  echo "check-north-latency passed a limit of seven edges"; exit 1; fi
+	@grep -q '^sample latency: lane 0 FAILED' $(NORTH_CHECK_DIR)/latency_tight/run.log
+	@grep -q '^sample latency: lane 31 FAILED' $(NORTH_CHECK_DIR)/latency_tight/run.log
+	@echo "check-north-latency failed both lanes against a limit of seven edges"

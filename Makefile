@@ -78,7 +78,7 @@ ci:
 # sign-off: every stage to the GDS, the sign-off command, then the project's
 # own checks; each check runs even when an earlier one failed. SIGNOFF_FLAGS
 # passes --record or --release to the whole run
-OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
+OWN_CHECKS = $(sort $(filter-out %-fails check-north-%,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
@@ -92,6 +92,26 @@ signoff:
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/pnr/6_final.v || { fail=$$((fail+1)); echo "signoff: $$check failed"; }; \
 	done; \
 	echo "signoff: $$fail failed"; \
+	test $$fail -eq 0
+
+# sign-off of the north revision, made by the change on the base's routed layout: the
+# sign-off command, then the revision's own checks, each run even when an earlier one failed
+NORTH_SIGNOFF_CONFIG := signoff/quail_acq_north.toml
+NORTH_OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-north-[a-z0-9-]*\):.*/\1/p' tools/*.mk)))
+.PHONY: signoff-north
+signoff-north:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory north
+	@fail=0; \
+	signoff run $(NORTH_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || fail=$$((fail+1)); \
+	echo "signoff-north: power and drop over the search window"; \
+	signoff run $(NORTH_SIGNOFF_CONFIG) -D window=search --only power,ir -j $(THREADS) --out $(BUILD)/signoff/north-search \
+	  || fail=$$((fail+1)); \
+	for check in $(NORTH_OWN_CHECKS); do \
+	  echo "signoff-north: $$check"; \
+	  $(MAKE) --no-print-directory $$check || { fail=$$((fail+1)); echo "signoff-north: $$check failed"; }; \
+	done; \
+	echo "signoff-north: $$fail failed"; \
 	test $$fail -eq 0
 
 clean:

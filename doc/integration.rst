@@ -85,6 +85,56 @@ Pins
 Signals use met1 to met4 only. met4 and met5 carry the power grid, and the block's supply pins
 are its met5 straps.
 
+North revision
+~~~~~~~~~~~~~~
+
+The revision ``quail_acq_north`` has the 83 tracking pins on the north edge, above the port
+register region at the north-east corner, and keeps every other pin of the first revision. The
+pins are met2 shapes of 0.14 x 1.0 um on the met2 tracks, at a pitch of 1.84 um (four tracks),
+and run west from 12.19 um inside the north-east corner of the die. The pin at order ``n`` from
+the corner has its centre at x = 3,433.21 - 1.84 (n - 1) um. The last pin lies 27 um east of
+the west end of the port region and over 1.7 mm east of ``smp_clk``. ``flow/north_pins.csv``
+holds the same order pin by pin, and both the revision's script and its pin check read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - x position (um)
+     - layer
+     - order from the north-east corner
+   * - ``trk_sample[15]`` to ``trk_sample[0]``
+     - input
+     - 3,433.21 to 3,405.61
+     - met2
+     - 1 to 16 (bit ``b`` at 16 - ``b``)
+   * - ``trk_sample_valid``
+     - input
+     - 3,403.77
+     - met2
+     - 17
+   * - ``trk_handoff_ready``
+     - input
+     - 3,401.93
+     - met2
+     - 18
+   * - ``trk_handoff_valid``
+     - output
+     - 3,400.09
+     - met2
+     - 19
+   * - ``trk_handoff[63]`` to ``trk_handoff[0]``
+     - output
+     - 3,398.25 to 3,282.33
+     - met2
+     - 20 to 83 (bit ``b`` at 83 - ``b``)
+
+In the revision the tracking budgets are 65% of the period in the functional mode, in place of
+55%. That leaves 12.2189 x 0.35 = 4.277 ns inside the block for a pin-to-register or
+register-to-pin path, or 3.907 ns after the setup uncertainty. The clock tree, the port
+registers and their scan chains are those of the first revision.
+
 Clocks
 ------
 

@@ -37,7 +37,28 @@ for name in sorted(cells_before - cells_after):
     print(f"cell removed: {name}")
 for name in sorted(cells_after - cells_before):
     print(f"cell added: {name}")
+removed = cells_before - cells_after
+added = cells_after - cells_before
 merged = patched[:patched_start] + routed[routed_start:routed_end] + patched[patched_end:]
+
+# supply connections follow the cells: those of removed cells go, those of added cells are
+# taken from the routed session
+tuple_pattern = re.compile(r"\( (\S+) (\S+) \)")
+start, end = section(merged, "SPECIALNETS")
+for index in range(start + 1, end):
+    if "(" in merged[index]:
+        merged[index] = tuple_pattern.sub(lambda m: "" if m.group(1) in removed else m.group(0), merged[index])
+routed_start, routed_end = section(routed, "SPECIALNETS")
+routed_order, routed_special = entries(routed, routed_start, routed_end)
+order, special = entries(merged, start, end)
+for name in order:
+    if name not in routed_special:
+        sys.exit(f"supply net {name} is not in the routed session")
+    new = [m.group(0) for line in routed_special[name] for m in tuple_pattern.finditer(line)
+           if m.group(1) in added]
+    if new:
+        special[name].insert(1, "      " + " ".join(new))
+merged = merged[:start + 1] + [line for name in order for line in special[name]] + merged[end:]
 
 # changed nets take the routed session's wiring; any other net that it
 # routed would be a change outside the list
@@ -59,5 +80,4 @@ body = [line for name in order for line in nets[name]]
 merged = merged[:start + 1] + body + merged[end:]
 
 Path(os.environ["SPLICE_OUT"]).write_text("\n".join(merged) + "\n")
-print(f"{len(changed)} nets spliced, {len(cells_after - cells_before)} cells added, "
-      f"{len(cells_before - cells_after)} removed")
+print(f"{len(changed)} nets spliced, {len(added)} cells added, {len(removed)} removed")

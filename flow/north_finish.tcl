@@ -26,8 +26,9 @@ if { [llength $unrouted] > 0 } {
   utl::error FLW 990 "[llength $unrouted] nets have no wires, among them [lrange $unrouted 0 4]"
 }
 
-write_db $::env(NORTH_DIR)/6_final.odb
-write_verilog $::env(NORTH_DIR)/6_final.v
+# written before extraction, and kept only if the tracking paths meet timing
+write_db $::env(NORTH_DIR)/6_final.odb.tmp
+write_verilog $::env(NORTH_DIR)/6_final.v.tmp
 
 # tracking paths at both corners on extracted wires, as the routed repair
 # judges them; each corner is extracted in a session of its own, because
@@ -55,15 +56,33 @@ foreach corner {slow fast} rules [list $::env(ECO_RC_SLOW) $::env(ECO_RC_FAST)] 
 
 set inputs [get_ports {trk_sample* trk_handoff_ready}]
 set outputs [get_ports {trk_handoff[*] trk_handoff_valid}]
-foreach corner {slow fast} check {max min} {
-  set from_slack [get_property [lindex [find_timing_paths -from $inputs -path_delay $check -corner $corner] 0] slack]
-  set to_slack [get_property [lindex [find_timing_paths -to $outputs -path_delay $check -corner $corner] 0] slack]
-  utl::info FLW 991 [format "%s %s: from the tracking inputs %.3f ns, to the tracking outputs %.3f ns" \
-    $corner [expr { $check == "max" ? "setup" : "hold" }] $from_slack $to_slack]
-}
 report_checks -from $inputs -path_delay max -corner slow -format full_clock_expanded
 report_checks -to $outputs -path_delay max -corner slow -format full_clock_expanded
 report_checks -from $inputs -path_delay min -corner fast
 report_checks -to $outputs -path_delay min -corner fast
 report_worst_slack -max
 report_worst_slack -min
+
+# The pin nets are neither sized nor buffered, because the trial base met both corners with
+# margin. A base on which they fail stops here rather than handing on a layout that misses.
+set failing 0
+foreach corner {slow fast} check {max min} {
+  set from_slack [get_property [lindex [find_timing_paths -from $inputs -path_delay $check -corner $corner] 0] slack]
+  set to_slack [get_property [lindex [find_timing_paths -to $outputs -path_delay $check -corner $corner] 0] slack]
+  utl::info FLW 991 [format "%s %s: from the tracking inputs %.3f ns, to the tracking outputs %.3f ns" \
+    $corner [expr { $check == "max" ? "setup" : "hold" }] $from_slack $to_slack]
+  if { $from_slack < 0 || $to_slack < 0 } {
+    incr failing
+  }
+}
+set worst_slew 0
+foreach port [get_ports {trk_handoff[*] trk_handoff_valid}] {
+  set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==output"]
+  set worst_slew [expr { max($worst_slew, [get_property $driver slew_max]) }]
+}
+utl::info FLW 991 [format "slowest slew at a tracking output driver %.3f ns" $worst_slew]
+if { $failing > 0 } {
+  utl::error FLW 992 "the tracking paths fail at $failing corner checks: size or buffer their pin nets"
+}
+file rename -force $::env(NORTH_DIR)/6_final.odb.tmp $::env(NORTH_DIR)/6_final.odb
+file rename -force $::env(NORTH_DIR)/6_final.v.tmp $::env(NORTH_DIR)/6_final.v

@@ -83,6 +83,31 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -verbose
 detailed_route -output_drc $::env(NORTH_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# The router's last check also lists the held wires, whose special copies break grid and notch
+# rules that the regular wires meet. Only a violation that names a changed net counts.
+set plain_changed [dict create]
+foreach name $changed {
+  dict set plain_changed [string map {"\\" ""} $name] 1
+}
+set file [open $::env(NORTH_DIR)/route_drc.rpt]
+set violations 0
+foreach line [split [read $file] "\n"] {
+  if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+    continue
+  }
+  foreach source [regexp -all -inline {\S+} $sources] {
+    set name [string map {"\\" ""} [string range $source 4 end]]
+    if { [string range $source 0 3] == "net:" && [dict exists $plain_changed $name] } {
+      incr violations
+      utl::warn FLW 1000 "routing violation on changed net $name"
+    }
+  }
+}
+close $file
+if { $violations > 0 } {
+  utl::error FLW 1001 "$violations routing violations on the changed nets"
+}
+
 # antennas of the new wires: repaired where the router left any, then routed again
 set antenna_nets [check_antennas -report_file $::env(NORTH_DIR)/antennas.rpt]
 if { $antenna_nets != 0 } {

@@ -1,10 +1,11 @@
 # north revision: tracking pins moved to the north edge by a scripted change
 # on the base's routed layout, each step run by laypnr
 
+include flow/north.mk
+
 NORTH := $(BUILD)/north
 NORTH_ABS = $(abspath $(NORTH))
 NORTH_BASE ?= $(BUILD)/pnr
-NORTH_PIN_ORDER := flow/north_pins.csv
 NORTH_SDC := $(NORTH)/quail_acq_north.sdc
 NORTH_LAYPNR := /usr/local/bin/laypnr
 NORTH_CONFIG := flow/config.mk
@@ -20,8 +21,9 @@ NORTH_SRAM_LIBS = $(foreach view,$(NORTH_SRAM_VIEWS),$(NORTH_BASE)/lib/$(view)_T
 NORTH_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 NORTH_ENV = NORTH_LEFS="$(NORTH_LEFS)" NORTH_DIR=$(NORTH) NORTH_THREADS=$(THREADS) \
-	NORTH_BASE_DEF=$(NORTH_BASE)/final.def NORTH_PIN_ORDER=$(NORTH_PIN_ORDER) NORTH_PIN_CLEARANCE=20 \
-	NORTH_SDC=$(NORTH_SDC) \
+	NORTH_BASE_DEF=$(NORTH_BASE)/final.def NORTH_PIN_ORDER=$(NORTH_PIN_ORDER) \
+	NORTH_PIN_CLEARANCE=$(NORTH_PIN_CLEARANCE) NORTH_PORT_SLEW=$(NORTH_PORT_SLEW) \
+	NORTH_SDC=$(NORTH_SDC) NORTH_SET_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	NORTH_SLOW_LIBS="$(NORTH_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(NORTH_SRAM_LIBS)" \
 	NORTH_FAST_LIBS="$(NORTH_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(NORTH_SRAM_LIBS)" \
 	MIN_ROUTING_LAYER=$(call north_setting,MIN_ROUTING_LAYER) \
@@ -43,7 +45,8 @@ $(NORTH_SDC): constraints/quail_acq.sdc eco/north_tracking_share.patch
 	test $$(diff constraints/quail_acq.sdc $@.tmp | grep -c '^[<>]') -eq 2
 	mv -f $@.tmp $@
 
-$(NORTH)/patched.def $(NORTH)/changed_nets.txt &: $(NORTH_BASE)/final.def flow/north_eco.tcl $(NORTH_PIN_ORDER)
+$(NORTH)/patched.def $(NORTH)/changed_nets.txt &: $(NORTH_BASE)/final.def flow/north_eco.tcl $(NORTH_PIN_ORDER) \
+  flow/north.mk $(NORTH_SDC)
 	@mkdir -p $(NORTH)/logs
 	$(call north_run,flow/north_eco.tcl,$(NORTH)/logs/1_patch.log)
 

@@ -160,6 +160,21 @@ here that has not passed yet stands in the pending list.
        the request is seen low, and that a reset counts as low.
      - Bench run ``test=handshake``: a fast CPU, a slow CPU that changes address and data while
        the request stays high, and a request held across a register-domain reset. It passes.
+   * - C3
+     - The 83 new pin nets of the north revision cross the clock leaves of the port region, and the
+       router also moves wires of nets that it was not asked to route, clock wires included,
+       whatever their wire type or dont_touch. The port registers' clock latency and slew could
+       change while no clock cell may change, with the worst clock-pin slew at 143.7 ps against
+       150 ps. The frozen comparison of sign-off covers clock cells, places and sinks, not wires.
+     - medium
+     - The revision's script routes the changed nets in a session of their own, in which every
+       other net is held as special wires, clock nets first, and splices their wiring into the
+       patched DEF. The held clock wires are counted before and after routing.
+     - The clock comparison (``make check-north-clock``): every clock sink's arrival and clock-pin
+       slew at ss, derates off, on extracted wires, within 10 ps of the base. It passes on the
+       trial on the present layout, over 15,499 sinks, with a largest difference of 4.1 ps in
+       arrival and 5.5 ps in slew at the port registers, and fails on a base with two sinks moved
+       by 11 ps (run ``eco-north-trial``).
    * - C4
      - With ``scan_en`` free in the shift mode the functional inputs of the flops are live while
        the chains shift, so the first stage of each register-port synchronizer sees the other

@@ -87,6 +87,15 @@ have the rerouted nets from the registers to their drivers beside them. The chan
 10 ps and sign-off's clock figures are unchanged, but they are larger than the 0.2 ps of the
 first trial.
 
+Another base layout
+-------------------
+
+The same script ran to the end, unchanged, on another routed layout of the base whose clock tree
+has 1,608 clock nets in place of 733. It sized 27 drivers, placed 32 fill cells and rerouted 110
+nets, and its own timing report read +1.437 ns of setup at ss and +0.094 ns of hold at ff on the
+tracking paths, with 0.403 ns of slew at the slowest output driver. No sign-off check was run on
+that layout.
+
 Not run
 -------
 

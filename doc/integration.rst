@@ -133,7 +133,9 @@ holds the same order pin by pin, and both the revision's script and its pin chec
 In the revision the tracking budgets are 65% of the period in the functional mode, in place of
 55%. That leaves 12.2189 x 0.35 = 4.277 ns inside the block for a pin-to-register or
 register-to-pin path, or 3.907 ns after the setup uncertainty. The clock tree, the port
-registers and their scan chains are those of the first revision.
+registers and their scan chains are those of the first revision. The drivers of the tracking
+outputs are sized where their longer wires to the north pins need it, so the output arcs of the
+revision's timing views differ from those of the first revision.
 
 Clocks
 ------

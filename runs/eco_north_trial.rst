@@ -1,8 +1,9 @@
 North revision on the present layout
 ====================================
 
-The north revision's script (``make north``) was tried on the routed layout of the base as it
-stands, rebuilt from commit d89ce7e (the layout of commit 0cead39). The final run will be made on
+The north revision's script (``make north``, scripts of commit 3fbca4a) was tried on the routed
+layout and constraints of the base at commit d89ce7e (the layout of commit 0cead39), before the
+drawn clock tree and the free scan enable of the shift mode. The final run will be made on
 the base with its new clock tree. Each trial was judged by a partial sign-off run of the
 revision's configuration::
 
@@ -90,8 +91,8 @@ first trial.
 Another base layout
 -------------------
 
-The same script ran to the end, unchanged, on another routed layout of the base whose clock tree
-has 1,608 clock nets in place of 733. It sized 27 drivers, placed 32 fill cells and rerouted 110
+The same script ran to the end, unchanged, on a later routed layout of the base with the drawn
+clock tree, which has 1,608 clock nets in place of 733. It sized 27 drivers, placed 32 fill cells and rerouted 110
 nets, and its own timing report read +1.437 ns of setup at ss and +0.094 ns of hold at ff on the
 tracking paths, with 0.403 ns of slew at the slowest output driver. No sign-off check was run on
 that layout.

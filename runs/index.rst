@@ -37,4 +37,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "place-review-fixes", "0cead39", "detailed placement", "+0.286", "0", "+0.509", "n/a", "n/a", "n/a", ":doc:`place_final`"
    "signoff-review-fixes", "0cead39", "sign-off", "+0.680", "0", "+0.084 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_review_fixes`"
    "scan-enable-timing", "0900dc7", "sign-off, partial", "+10.508 (shift)", "0", "+0.084 (ff)", "n/a", "n/a", "n/a", ":doc:`scan_enable_timing`"
-   "eco-north-trial", "0308ab5", "north revision, sign-off, partial", "+0.680", "0", "+0.084 (ff)", "n/a", "0 (router)", "7,816,489 (core)", ":doc:`eco_north_trial`"
+   "eco-north-trial", "3fbca4a", "north revision, sign-off, partial", "+0.680", "0", "+0.084 (ff)", "n/a", "0 (router)", "7,816,489 (core)", ":doc:`eco_north_trial`"

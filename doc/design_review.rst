@@ -172,9 +172,10 @@ here that has not passed yet stands in the pending list.
        patched DEF. The held clock wires are counted before and after routing.
      - The clock comparison (``make check-north-clock``): every clock sink's arrival and clock-pin
        slew at ss, derates off, on extracted wires, within 10 ps of the base. It passes on the
-       trial on the present layout, over 15,499 sinks, with a largest difference of 4.1 ps in
-       arrival and 5.5 ps in slew at the port registers, and fails on a base with two sinks moved
-       by 11 ps (run ``eco-north-trial``).
+       trial on the layout of commit 0cead39, over 15,499 sinks, with a largest difference of
+       4.1 ps in arrival and 5.5 ps in slew at the port registers, and on the layout with the
+       drawn tree with 4.9 ps and 0.9 ps. It fails on a base with two sinks moved by 11 ps (runs
+       ``eco-north-trial`` and ``eco-north-drawn-tree``).
    * - C4
      - With ``scan_en`` free in the shift mode the functional inputs of the flops are live while
        the chains shift, so the first stage of each register-port synchronizer sees the other

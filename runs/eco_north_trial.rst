@@ -88,20 +88,45 @@ have the rerouted nets from the registers to their drivers beside them. The chan
 10 ps and sign-off's clock figures are unchanged, but they are larger than the 0.2 ps of the
 first trial.
 
-Another base layout
--------------------
+Base with the drawn clock tree
+------------------------------
 
-The same script ran to the end, unchanged, on a later routed layout of the base with the drawn
-clock tree, which has 1,608 clock nets in place of 733. It sized 27 drivers, placed 32 fill cells and rerouted 110
-nets, and its own timing report read +1.437 ns of setup at ss and +0.094 ns of hold at ff on the
-tracking paths, with 0.403 ns of slew at the slowest output driver. No sign-off check was run on
-that layout.
+After the rebase, the base was rebuilt with the flow of commit df2f889, which has the drawn clock
+tree (1,608 clock nets in place of 733) and the free scan enable of the shift mode, and the same
+script ran on it unchanged. It sized 27 drivers (19 ``buf_2`` and 8 ``clkbuf_2``), moved 10 of them by up to
+5.90 um, placed 32 fill cells and rerouted 110 nets. The partial sign-off run of the same checks
+(``--out build/signoff/north-trial-drawn-tree``) passed antenna, electrical, slack, clocks and
+routing, and gave at ss and ff:
+
+.. csv-table::
+   :header: "tracking paths", "setup at ss (ns)", "hold at ff (ns)"
+   :widths: 30, 15, 15
+
+   "from the inputs", "+1.669", "+0.136"
+   "to the outputs", "+1.917", "+0.320"
+
+Three checks failed, none of them on the revision's change::
+
+    ERROR frozen       0 of 1 items passed
+            error run: yosys exited with 1: .../frozen/start.v:655787: ERROR: Cannot add cell
+            `\clock_branch_channel_east' because a signal with the same name was already created
+    FAIL  parasitics   0 of 3 items passed
+            fail ss_100C_1v60: 173 of 55855 loaded nets have no or partial parasitics (unrouted or
+            open?): clock_branch_channel_east, clock_branch_channel_west, clock_branch_east, ...
+
+The drawn tree gives 197 of its cells the names of nets, and the frozen check cannot read the
+base's netlist, so it gives no touched count. The same parasitics failure, on the same 173 nets,
+comes from a run of the base's own configuration on the base layout (``--only parasitics``). The
+goals check failed for want of the frozen figures and of the bench and die-area figures, which a
+partial run does not measure. The own checks pass on this layout: the pins are in order, the
+latency is 8 edges in both lanes, all 16 chains flush, and the clock comparison reads a largest
+change of +4.9 ps in arrival and +0.9 ps in slew, at the ``trk_handoff[46]`` register.
 
 Not run
 -------
 
-Neither trial ran the lock, function, logic, placement, grid, power, drop, DRC or LVS checks, and
-no hand-off view of the revision was written. The revision's limits are not in the lock. The
+No trial ran the lock, function, logic, placement, grid, power, drop, DRC or LVS checks, and no
+hand-off view of the revision was written. The revision's limits are not in the lock. The
 router's own last check in the routing session lists about 7,100 violations, all on the held
 special copies (off-grid centre lines and notches), none on a changed net. Those copies are not
 written back, and sign-off's routing check on the spliced layout finds none.

@@ -175,7 +175,7 @@ here that has not passed yet stands in the pending list.
        trial on the layout of commit 0cead39, over 15,499 sinks, with a largest difference of
        4.1 ps in arrival and 5.5 ps in slew at the port registers, and on the layout with the
        drawn tree with 4.9 ps and 0.9 ps. It fails on a base with two sinks moved by 11 ps (runs
-       ``eco-north-trial`` and ``eco-north-drawn-tree``).
+       ``eco-north-trial`` and ``eco-north-latest-base``).
    * - C4
      - With ``scan_en`` free in the shift mode the functional inputs of the flops are live while
        the chains shift, so the first stage of each register-port synchronizer sees the other

@@ -1,7 +1,7 @@
 North revision on the present layout
 ====================================
 
-The north revision's script (``make north``, scripts of commit 3fbca4a) was tried on the routed
+The north revision's script (``make north``, with the scripts of commit 96fcaa5) was tried on the routed
 layout and constraints of the base at commit d89ce7e (the layout of commit 0cead39), before the
 drawn clock tree and the free scan enable of the shift mode. The final run will be made on
 the base with its new clock tree. Each trial was judged by a partial sign-off run of the
@@ -91,21 +91,12 @@ first trial.
 Base with the drawn clock tree
 ------------------------------
 
-After the rebase, the base was rebuilt with the flow of commit df2f889, which has the drawn clock
+After a rebase, the base was rebuilt with the flow of commit df2f889, which has the drawn clock
 tree (1,608 clock nets in place of 733) and the free scan enable of the shift mode, and the same
-script ran on it unchanged. It sized 27 drivers (19 ``buf_2`` and 8 ``clkbuf_2``), moved 10 of them by up to
-5.90 um, placed 32 fill cells and rerouted 110 nets. The partial sign-off run of the same checks
-(``--out build/signoff/north-trial-drawn-tree``) passed antenna, electrical, slack, clocks and
-routing, and gave at ss and ff:
-
-.. csv-table::
-   :header: "tracking paths", "setup at ss (ns)", "hold at ff (ns)"
-   :widths: 30, 15, 15
-
-   "from the inputs", "+1.669", "+0.136"
-   "to the outputs", "+1.917", "+0.320"
-
-Three checks failed, none of them on the revision's change::
+script ran on it unchanged. It sized 27 drivers (19 ``buf_2`` and 8 ``clkbuf_2``), moved 10 of
+them by up to 5.90 um, placed 32 fill cells and rerouted 110 nets. The partial sign-off run
+passed antenna, electrical, slack, clocks and routing, but the frozen and parasitics checks failed
+on the base itself::
 
     ERROR frozen       0 of 1 items passed
             error run: yosys exited with 1: .../frozen/start.v:655787: ERROR: Cannot add cell
@@ -114,13 +105,34 @@ Three checks failed, none of them on the revision's change::
             fail ss_100C_1v60: 173 of 55855 loaded nets have no or partial parasitics (unrouted or
             open?): clock_branch_channel_east, clock_branch_channel_west, clock_branch_east, ...
 
-The drawn tree gives 197 of its cells the names of nets, and the frozen check cannot read the
-base's netlist, so it gives no touched count. The same parasitics failure, on the same 173 nets,
-comes from a run of the base's own configuration on the base layout (``--only parasitics``). The
-goals check failed for want of the frozen figures and of the bench and die-area figures, which a
-partial run does not measure. The own checks pass on this layout: the pins are in order, the
-latency is 8 edges in both lanes, all 16 chains flush, and the clock comparison reads a largest
-change of +4.9 ps in arrival and +0.9 ps in slew, at the ``trk_handoff[46]`` register.
+That tree gave 197 of its cells the names of nets, and a run of the base's own configuration
+(``--only parasitics``) failed on the same 173 nets. Commit 01a1917 has since named the drawn
+cells apart from their nets.
+
+On the base of commit b84cace (1,660 clock nets) the script again sized 27 drivers and rerouted
+110 nets. Frozen, parasitics, antenna, slack, clocks and routing pass, with 37 touched instances
+(27 resized, 10 moved). The electrical check fails on 63 input pins of the tree's delay buffers
+at ss (worst ``clock_delay_buffer22569/A``, 1.042 ns against 0.5 ns), and a run of the base's own
+configuration (``--only electrical``) fails on the same 63 pins with the same figures, so the
+misses belong to the base's tree.
+
+.. csv-table::
+   :header: "figure", "base of df2f889", "base of b84cace"
+   :widths: 40, 15, 15
+
+   "tracking inputs, setup at ss (ns)", "+1.669", "+1.454"
+   "tracking outputs, setup at ss (ns)", "+1.917", "+2.043"
+   "tracking inputs, hold at ff (ns)", "+0.136", "+0.133"
+   "tracking outputs, hold at ff (ns)", "+0.320", "+0.292"
+   "design setup at ss, hold at ff (ns)", "+0.285, +0.037", "+0.281, +0.041"
+   "touched instances", "not counted", "37"
+   "router violations, antenna violations", "0, 0", "0, 0"
+   "largest clock arrival and slew change at ss (ps)", "+4.9, +0.9", "+4.9, +0.9"
+
+The own checks pass on both layouts: the pins are in order, the latency is 8 edges in both lanes,
+all 16 chains flush, and the largest clock change is at the ``trk_handoff[46]`` register. The
+goals check failed in each run for want of the bench and die-area figures, which a partial run
+does not measure.
 
 Not run
 -------

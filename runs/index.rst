@@ -37,5 +37,6 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "place-review-fixes", "0cead39", "detailed placement", "+0.286", "0", "+0.509", "n/a", "n/a", "n/a", ":doc:`place_final`"
    "signoff-review-fixes", "0cead39", "sign-off", "+0.680", "0", "+0.084 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_review_fixes`"
    "scan-enable-timing", "0900dc7", "sign-off, partial", "+10.508 (shift)", "0", "+0.084 (ff)", "n/a", "n/a", "n/a", ":doc:`scan_enable_timing`"
-   "eco-north-trial", "3fbca4a", "north revision, sign-off, partial", "+0.680", "0", "+0.084 (ff)", "n/a", "0 (router)", "7,816,489 (core)", ":doc:`eco_north_trial`"
-   "eco-north-drawn-tree", "3fbca4a", "north revision, sign-off, partial", "+0.285", "0", "+0.037 (ff)", "n/a", "0 (router)", "n/a", ":doc:`eco_north_trial`"
+   "eco-north-trial", "96fcaa5", "north revision, sign-off, partial", "+0.680", "0", "+0.084 (ff)", "n/a", "0 (router)", "7,816,489 (core)", ":doc:`eco_north_trial`"
+   "eco-north-drawn-tree", "96fcaa5", "north revision, sign-off, partial", "+0.285", "0", "+0.037 (ff)", "n/a", "0 (router)", "n/a", ":doc:`eco_north_trial`"
+   "eco-north-latest-base", "96fcaa5", "north revision, sign-off, partial", "+0.281", "0", "+0.041 (ff)", "n/a", "0 (router)", "n/a", ":doc:`eco_north_trial`"

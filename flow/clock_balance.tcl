@@ -1,3 +1,35 @@
+# sinks as {iterm x y}, halved across their longer side until no part
+# holds more than limit or spans more than CLOCK_GROUP_SPAN
+proc bisect { sinks limit span } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $limit && max($width, $height) <= $span } {
+    return [list $sinks]
+  }
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
+}
+
+proc centroid { sinks } {
+  set count [llength $sinks]
+  set x [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double($count)) }]
+  set y [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / double($count)) }]
+  return [list $x $y]
+}
+
+proc located { iterms } {
+  set sinks {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  return $sinks
+}
+
 # an input of the clock tree whose latest sink arrives more than
 # CLOCK_BALANCE_TOLERANCE before the latest of all takes delay cells
 proc clock_sinks_below { iterm } {

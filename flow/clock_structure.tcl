@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -5,8 +7,6 @@ set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
 set group_master [$db findMaster $::env(CLOCK_GROUP_CELL)]
 set group_limit $::env(CLOCK_GROUP_SINKS)
 set group_span [expr { round($::env(CLOCK_GROUP_SPAN) * $dbu) }]
-set tap_limit $::env(CLOCK_TAP_DRIVERS)
-set tap_span [expr { round($::env(CLOCK_TAP_SPAN) * $dbu) }]
 set repeat_reach [expr { round($::env(CLOCK_REPEAT_DISTANCE) * $dbu) }]
 set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
 set row_height [$trunk_master getHeight]
@@ -57,38 +57,6 @@ proc clock_net_create { block name } {
   return $net
 }
 
-# sinks as {iterm x y}, halved across their longer side until no part
-# holds more than limit or spans more than CLOCK_GROUP_SPAN
-proc bisect { sinks limit span } {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= $limit && max($width, $height) <= $span } {
-    return [list $sinks]
-  }
-  set axis [expr { $width >= $height ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [bisect [lrange $sorted 0 $half-1] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
-}
-
-proc centroid { sinks } {
-  set count [llength $sinks]
-  set x [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double($count)) }]
-  set y [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / double($count)) }]
-  return [list $x $y]
-}
-
-proc located { iterms } {
-  set sinks {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-  }
-  return $sinks
-}
-
 proc clock_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -130,18 +98,23 @@ foreach iterm [clock_loads $clock_net] {
 utl::info FLW 970 "$split_gates clock gate copies placed beside their registers"
 
 # sink regions from the macro rows: row A and the south strip (west and
-# east of the pin), the central channel with row B, the east strip, and
-# the north region in four quarters
+# east of the pin), the central channel with row B (west and east of the
+# pin), the east strip, the north-west corner with the FFT buffers, and
+# the rest of the north region in four quarters
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
 set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set bank_tops {}
 set bank_east 0
+set buffer_east 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "sky130_sram_2kbyte_1rw1r_32x512_8" } {
     lappend bank_tops [[$inst getBBox] yMax]
     set bank_east [expr { max($bank_east, [[$inst getBBox] xMax]) }]
+  } elseif { [[$inst getMaster] getName] == "sky130_sram_1kbyte_1rw1r_32x256_8" } {
+    set buffer_east [expr { max($buffer_east, [[$inst getBBox] xMax]) }]
   }
 }
+set ::clock_region(corner_east) [expr { $buffer_east + $halo }]
 set ::clock_region(row_a_top) [expr { [tcl::mathfunc::min {*}$bank_tops] + $halo }]
 set ::clock_region(row_b_top) [expr { [tcl::mathfunc::max {*}$bank_tops] + $halo }]
 set ::clock_region(bank_east) $bank_east
@@ -151,7 +124,7 @@ set row_b_top $::clock_region(row_b_top)
 set north_xs {}
 set north_ys {}
 foreach sink [located [clock_loads $clock_net]] {
-  if { [lindex $sink 2] >= $row_b_top } {
+  if { [lindex $sink 2] >= $row_b_top && [lindex $sink 1] >= $::clock_region(corner_east) } {
     lappend north_xs [lindex $sink 1]
     lappend north_ys [lindex $sink 2]
   }
@@ -170,14 +143,16 @@ proc sink_region { x y } {
     }
     return [expr { $x < $bound(pin_x) ? "channel_west" : "channel_east" }]
   }
+  if { $x < $bound(corner_east) } {
+    return north_corner
+  }
   set side [expr { $x < $bound(north_x) ? "west" : "east" }]
   return [expr { $y < $bound(north_y) ? "north_lower_$side" : "north_upper_$side" }]
 }
 
 # a buffer in place of a gate for every group of ungated registers, and one
 # for each macro clock pin, so that every register and macro is one driver
-# below a tap; a region's drivers are then parted among taps of at most
-# CLOCK_TAP_DRIVERS within CLOCK_TAP_SPAN
+# below its region's tap
 set tap_loads [dict create]
 set ungated [dict create]
 set macro_pins [dict create]
@@ -280,22 +255,17 @@ dict for {region drivers} $tap_loads {
   [$driver findITerm X] connect $branch_net
   lappend held_nets $branch_net
 
-  # the branch's end feeds one tap for each part of the region
-  set part_index 0
-  foreach part [bisect $drivers $tap_limit $tap_span] {
-    lassign [centroid $part] tap_x tap_y
-    set tap [place_clock_cell $block $trunk_master clock_tap_buffer_${region}_$part_index $tap_x $tap_y]
-    [$tap findITerm A] connect $branch_net
-    lappend clock_cells $tap
-    set tap_net [clock_net_create $block clock_tap_${region}_$part_index]
-    [$tap findITerm X] connect $tap_net
-    foreach load $part {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $tap_net
-    }
-    incr part_index
+  # the branch ends in the region's tap, below which the tree builder builds
+  set tap [place_clock_cell $block $trunk_master clock_tap_buffer_$region $end_x $end_y]
+  [$tap findITerm A] connect $branch_net
+  lappend clock_cells $tap
+  set tap_net [clock_net_create $block clock_tap_$region]
+  [$tap findITerm X] connect $tap_net
+  foreach load $drivers {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $tap_net
   }
-  utl::info FLW 972 "branch $region: $stages stages to [expr { $end_x / $dbu }] [expr { $end_y / $dbu }] um, $part_index taps, [llength $drivers] drivers"
+  utl::info FLW 972 "branch $region: $stages stages to [expr { $end_x / $dbu }] [expr { $end_y / $dbu }] um, [llength $drivers] drivers"
 }
 
 # double width and spacing on the trunk and branches, which stay as drawn

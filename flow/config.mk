@@ -80,8 +80,6 @@ export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_GROUP_CELL = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_GROUP_SINKS = 100
 export CLOCK_GROUP_SPAN = 400
-export CLOCK_TAP_DRIVERS = 8
-export CLOCK_TAP_SPAN = 400
 export CLOCK_REPEAT_DISTANCE = 1000
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_nets.tcl
 # no skew is spent on data paths: the tree delayed SRAM write clocks on

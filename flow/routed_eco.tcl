@@ -179,6 +179,7 @@ foreach leaf $slow_leaves {
     utl::info FLW 975 "[$parent getName] upsized from $parent_master to $::env(ECO_PARENT_CELL)"
   }
 }
+
 # the drivers are balanced once more on the extracted wires, which the
 # placement's estimate behind the first balance did not know; a cell must
 # leave ECO_CLOCK_TRIM_MARGIN of the gap, because the derated delay of a

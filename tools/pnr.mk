@@ -99,8 +99,8 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 	do-3_1_place_gp_skip_io do-3_2_place_iop))
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
-$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_structure.tcl,\
-	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL CLOCK_GROUP_CELL CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_TAP_DRIVERS CLOCK_TAP_SPAN CLOCK_REPEAT_DISTANCE,\
+$(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_structure.tcl flow/clock_balance.tcl,\
+	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL CLOCK_GROUP_CELL CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_REPEAT_DISTANCE,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report

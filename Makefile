@@ -6,7 +6,7 @@ THREADS ?= 8
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all synth floorplan place bench equivalence early check-floorplan ci signoff clean \
+.PHONY: all synth floorplan place bench equivalence early check-floorplan ci clean \
 	model-test function
 all: place
 
@@ -75,13 +75,20 @@ ci:
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-# sign-off: every stage to the GDS, the sign-off command, then the project's
-# own checks; each check runs even when an earlier one failed. SIGNOFF_FLAGS
-# passes --record or --release to the whole run
-OWN_CHECKS = $(sort $(filter-out %-fails check-north-%,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
+# sign-off of both revisions: every stage of the base to its GDS and the north revision's
+# change on it, then each revision's run of the sign-off command and its own checks, each
+# check run even when an earlier one failed. SIGNOFF_FLAGS passes --record or --release to
+# the whole runs, and SIGNOFF_LEVELS = 2 runs the two revisions side by side
+SIGNOFF_LEVELS ?= 1
+.PHONY: signoff signoff-base signoff-north
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory north
+	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) signoff-base signoff-north
+
+OWN_CHECKS = $(sort $(filter-out %-fails check-north-%,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
+signoff-base:
 	@fail=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || fail=$$((fail+1)); \
 	echo "signoff: power and drop over the search window"; \
@@ -94,14 +101,9 @@ signoff:
 	echo "signoff: $$fail failed"; \
 	test $$fail -eq 0
 
-# sign-off of the north revision, made by the change on the base's routed layout: the
-# sign-off command, then the revision's own checks, each run even when an earlier one failed
 NORTH_SIGNOFF_CONFIG := signoff/quail_acq_north.toml
 NORTH_OWN_CHECKS = $(sort $(filter-out %-fails,$(shell sed -n 's/^\(check-north-[a-z0-9-]*\):.*/\1/p' tools/*.mk)))
-.PHONY: signoff-north
 signoff-north:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory north
 	@fail=0; \
 	signoff run $(NORTH_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || fail=$$((fail+1)); \
 	echo "signoff-north: power and drop over the search window"; \

@@ -76,6 +76,15 @@ foreach name $changed {
   }
 }
 
+# The change keeps double spacing from every held wire: at the minimum spacing its coupling moved
+# the port registers' clock arrivals by up to 10.5 ps. The rule is taken off the nets and out of
+# their wiring before the wiring is spliced, because the patched DEF does not define it.
+create_ndr -name change_spacing -spacing *2
+set change_rule [$block findNonDefaultRule change_spacing]
+foreach name $changed {
+  [$block findNet $name] setNonDefaultRule $change_rule
+}
+
 # route the change
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -125,4 +134,13 @@ foreach name [dict keys $clock_shapes] {
   }
 }
 
+foreach name $changed {
+  [$block findNet $name] setNonDefaultRule NULL
+}
 write_def $::env(NORTH_DIR)/routed.def
+set file [open $::env(NORTH_DIR)/routed.def]
+set routed [read $file]
+close $file
+set file [open $::env(NORTH_DIR)/routed.def w]
+puts -nonewline $file [string map {" TAPERRULE change_spacing " " "} $routed]
+close $file

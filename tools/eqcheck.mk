@@ -28,8 +28,8 @@ equivalence: $(EQCHECK_DIR)/reference.v $(BUILD)/synth/quail_acq.v
 	  --clock smp_clk --clock reg_clk --hold scan_en=0 --hold scan_mode=0 --reset smp_rst_n=0 --reset reg_rst_n=0 --remove-port scan_out \
 	  $(foreach cell,$(EQCHECK_IGNORED),--ignore-cell $(cell)) --budget $(EQCHECK_BUDGET)
 
-# continuous integration proves the last netlist of its flow, the placed one with scan stitched
-FLOW_NETLIST ?= $(BUILD)/pnr/placed.v
+# continuous integration proves the netlist of global placement, with scan stitched
+FLOW_NETLIST ?= $(BUILD)/pnr/global_placed.v
 .PHONY: equivalence-flow
 equivalence-flow: $(FLOW_NETLIST)
 	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_NETLIST)

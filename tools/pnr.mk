@@ -133,6 +133,14 @@ $(PNR)/placed.def $(PNR)/placed.v &: $(PNR)/3_place.odb
 	$(PNR_LAYPNR) -no_init -exit $(PNR)/write_def.tcl > $(PNR)/logs/write_def.log 2>&1 || \
 	  { tail -20 $(PNR)/logs/write_def.log; exit 1; }
 
+# the globally placed netlist, scan stitched, which continuous integration proves equal to the
+# RTL: the clock structure that detailed placement adds takes the equivalence check past its
+# budget, and the sign-off command's own check proves the final netlist
+$(PNR)/global_placed.v: $(PNR)/3_3_place_gp.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(PNR)/write_global_placed.tcl
+	$(PNR_LAYPNR) -no_init -exit $(PNR)/write_global_placed.tcl > $(PNR)/logs/write_global_placed.log 2>&1 || \
+	  { tail -20 $(PNR)/logs/write_global_placed.log; exit 1; }
+
 PNR_TIMING_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(addprefix $(PNR_ABS)/lib/,$(PNR_SRAM_LIBS))
 

@@ -160,6 +160,36 @@ here that has not passed yet stands in the pending list.
        the request is seen low, and that a reset counts as low.
      - Bench run ``test=handshake``: a fast CPU, a slow CPU that changes address and data while
        the request stays high, and a request held across a register-domain reset. It passes.
+   * - C1
+     - The plan gave 0.5 ns to pin and trunk and 0.6 ns from gate to register, while the landed
+       trunk took 0.84 ns a millimetre and a gate of 192 scan flops needs a leaf level. With the
+       plan's other figures the tree came to 3.35 to 3.55 ns against the 3.5 ns limit, and the
+       north revision cannot repair a frozen tree.
+     - high
+     - The budget is taken from a built tree, measured per level before routing. Clock gates are
+       split by location into parts of at most 100 registers within 400 um, and every group of
+       ungated registers gets a buffer in place of a gate. A drawn trunk feeds the north region
+       from a buffer at the pin and the rest from a root over the row B channel, with one branch
+       and one tap a region. The tree builder builds only below the taps.
+     - ``make clock-levels`` on the built tree and ``make check-clock`` on the routed layout with
+       sign-off's maximum RC: 3.349 to 3.713 ns with 0.364 ns of skew. The skew limit and target
+       are met. The insertion delay misses the specification's 3.5 ns and the 3.3 ns target after
+       23 trials of three structures, and stands in the pending list. Faster trees of small taps
+       (3.358 ns) failed sign-off's slew limit at the taps (run ``signoff-closure``).
+   * - C2
+     - Taps matched in length are not matched in delay. A lane tap needs more levels below it
+       than a tap of ungated registers or of SRAM clock pins, so sink arrivals would spread by
+       0.6 ns or more, the port registers would arrive early, and early row A SRAM clocks would
+       shorten the realignment address path.
+     - high
+     - Taps, and then the gates and group drivers below them, are balanced by measured arrival:
+       each one whose latest sink is more than 0.1 ns early takes the largest delay cell that fits
+       the gap, in up to four rounds. The routed repair balances the drivers once more on the
+       extracted wires. Ungated registers sit one group driver below their tap, as gated ones sit
+       one gate below theirs.
+     - The per-tap arrival spread of the clock check (at most 0.27 ns within a tap, latest sinks
+       3.48 to 3.71 ns across the ten taps), the port-register skew of sign-off, and the
+       realignment address path (run ``signoff-closure``).
    * - C3
      - The 83 new pin nets of the north revision cross the clock leaves of the port region, and the
        router also moves wires of nets that it was not asked to route, clock wires included,

@@ -140,20 +140,22 @@ revision's timing views differ from those of the first revision.
 Clocks
 ------
 
-``smp_clk`` enters on the north edge and runs 950 um south, down the channel between B5 and B6,
-as a trunk of two ``clkbuf_16`` on a double-width, double-spacing rule. The tree below the trunk
-reaches the central channel, the channels between banks, the east strip and the north region.
-The twenty SRAM clock pins are leaves of the same tree. No clock cell lies over a macro.
-``reg_clk`` has a tree of its own. The figures below are measured by ``make check-clock`` at the
-slow corner over every sink, SRAM pins included (run ``signoff-review-fixes``, layout of commit
-0cead39). The ``smp_clk`` tree misses the insertion limit by 0.14 ns, and the miss stands in the
-pending list:
+``smp_clk`` enters on the north edge above the channel between B5 and B6. A ``clkbuf_16`` below
+the pin feeds the branches of the north region and a trunk that runs 950 um south down that
+channel to a root over the row B write channel, where the branches of the central channel, the
+east strip and row A start. Trunk and branches are ``clkbuf_16`` stages on a double-width,
+double-spacing rule, and each branch ends in one tap at the centre of its region, below which the
+tree builder drives the clock gates and group drivers. The twenty SRAM clock pins each have a
+driver of their own. No clock cell lies over a macro. ``reg_clk`` has a tree of its own. The
+figures below are measured by ``make check-clock`` at the slow corner with the maximum RC and
+derates off, over every sink, SRAM pins included (layout of commit 83082cb). The ``smp_clk``
+tree misses the specification's 3.5 ns by 0.21 ns, and the miss stands in the pending list:
 
 =============  ======  ==========================  =========  ======
 clock          sinks   insertion delay (ns)        skew (ns)  limit
 =============  ======  ==========================  =========  ======
-``smp_clk``    15,404  3.237 to 3.644              0.407      3.5 ns, 0.6 ns
-``reg_clk``    95      1.30 to 1.38                0.08       3.5 ns, 0.6 ns
+``smp_clk``    15,404  3.349 to 3.713              0.364      3.5 ns, 0.6 ns
+``reg_clk``    95      2.032 to 2.125              0.093      3.5 ns, 0.6 ns
 =============  ======  ==========================  =========  ======
 
 The tracking bank's registers must be clocked at about the insertion delay of the tracking port

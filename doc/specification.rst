@@ -418,6 +418,33 @@ the register domain was tried and removed, because it could resolve a cycle apar
 synchronizer and leave a request untaken. The interface document states what a reset of one
 domain alone does.
 
+The ``smp_clk`` tree is drawn from the pin down to one tap a region, and the tree builder builds
+only below the taps. Clock gates are split by location into copies of at most 100 registers
+within 400 um, and each such group of ungated registers, and each SRAM clock pin, has a
+``clkbuf_8`` in place of a gate, so every sink lies one gate or driver below its tap's subtree. A
+``clkbuf_16`` at the pin feeds the north-west corner and the four quarters of the lane array, and
+a trunk down the B5 and B6 channel to a root over row B, which feeds the two halves of the
+central channel, the east strip and the two halves of row A. Branches of ``clkbuf_16`` with a
+repeater every 1,000 um end in a tap at the centre of their region. Taps, then gates and drivers,
+are balanced by delay cells on their measured arrival, once on the placement's wire estimate and
+once more on the routed wires. The figures below are taken from the routed tree at ss with the
+maximum RC and derates off, over the latest sink of each tap:
+
+====================================================  ==============
+level                                                 ns
+====================================================  ==============
+pin and trunk                                         0.31 to 0.74
+branch, repeaters and balancing delay                 0.74 to 1.95
+tap to gate or group driver                           0.55 to 1.77
+gate or group driver to register or SRAM clock pin    0.24 to 1.02
+insertion delay, every sink                           3.35 to 3.71
+====================================================  ==============
+
+The insertion delay must not exceed 3.5 ns and the skew 0.6 ns. The tree was to be built for
+3.3 ns and 0.45 ns, so that a revision made on the routed layout with the tree frozen keeps
+margin. It meets the skew, and misses both insertion figures, which stand in the pending list.
+``reg_clk`` has a tree of its own from the builder.
+
 Full scan uses sdfxtp and sdfrtp flops in 16 chains: 15 on ``smp_clk`` and one on ``reg_clk``.
 No chain mixes domains or ends on a synchronizer's first stage. Clock gates are sdlclkp cells with
 SCE on ``scan_en``. They gate the shadow rings, the code delay line (sample strobe), the search

@@ -26,16 +26,21 @@ if { [$master getType] ne "BLOCK" } {
 set width [$master getWidth]
 set height [$master getHeight]
 
-# edge and layer of each port group
-set placement {
-  {trk_*} east met3
-  {reg_*} south met2
-  {smp_clk smp_rst_n} north met2
-  {scan_*} west met3
+# edge and layer of each port group; the tracking pins move with the revision
+lassign $::env(CHECK_TRACK_PINS) track_edge track_layer
+if { $track_edge ni {north east south west} || $track_layer eq "" } {
+  puts "FAIL: CHECK_TRACK_PINS is \"$::env(CHECK_TRACK_PINS)\", not an edge and a layer"
+  exit 1
 }
+set placement [list \
+  {trk_*} $track_edge $track_layer \
+  {reg_*} south met2 \
+  {smp_clk smp_rst_n} north met2 \
+  {scan_*} west met3]
 
 # signal pins against the ports
 set ports 0
+set track_pins 0
 foreach port [[ord::get_db_block] getBTerms] {
   if { [$port getSigType] in {POWER GROUND} } {
     continue
@@ -81,6 +86,8 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
   if { $shapes == 0 } {
     fail "pin $name has no shape"
+  } elseif { [string match {trk_*} $name] } {
+    incr track_pins
   }
 }
 
@@ -110,6 +117,9 @@ foreach pin [$master getMTerms] {
 if { $signal_pins != $ports } {
   fail "$signal_pins signal pins for $ports ports"
 }
+if { $track_pins == 0 } {
+  fail "no tracking pin in the abstract"
+}
 if { [llength $supply_pins] != 2 } {
   fail "[llength $supply_pins] supply pins, not VDD and VSS"
 }
@@ -126,6 +136,7 @@ if { [lsort [dict keys $obstructed]] ne {met1 met2 met3 met4} } {
 puts [format "abstract: %.2f x %.2f um, %d signal pins for %d ports, supply %s, obstructions on %s" \
   [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] $signal_pins $ports [join $supply_pins {, }] \
   [join [lsort [dict keys $obstructed]] {, }]]
+puts "abstract: $track_pins tracking pins, each expected on $track_layer at the $track_edge edge"
 if { $failures } {
   puts "views: $failures abstract checks failed"
   exit 1

@@ -41,3 +41,5 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "eco-north-drawn-tree", "96fcaa5", "north revision, sign-off, partial", "+0.285", "0", "+0.037 (ff)", "n/a", "0 (router)", "n/a", ":doc:`eco_north_trial`"
    "eco-north-latest-base", "96fcaa5", "north revision, sign-off, partial", "+0.281", "0", "+0.041 (ff)", "n/a", "0 (router)", "n/a", ":doc:`eco_north_trial`"
    "views-both-revisions", "8372eb3", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_both_revisions`"
+   "clock-tree-trials", "db01f51", "clock tree", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`clock_tree_drawn`"
+   "route-drawn-tree", "b84cace", "sign-off, partial", "+0.285", "0", "+0.037 (ff)", "0", "n/a", "n/a", ":doc:`clock_tree_drawn`"

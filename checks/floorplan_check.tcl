@@ -263,8 +263,10 @@ proc is_first_stage { inst } {
   if { $path == "" } {
     return 0
   }
+  # repair can string a dozen buffers between the two stages where the first one also feeds a far
+  # scan input, so the walk back to the driving flop goes deep
   set pin [$inst findITerm D]
-  for { set depth 0 } { $depth < 8 } { incr depth } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
     set net [$pin getNet]
     if { $net == "NULL" } {
       return 1

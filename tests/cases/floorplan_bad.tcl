@@ -38,6 +38,24 @@ foreach iterm [$scan_in_15 getITerms] {
   }
 }
 
+# chain 14 carried on into the first stage of the request synchronizer, and
+# ended there
+foreach inst [$block getInsts] {
+  if { [string match {*u_request_sync.first_stage*} [$inst getName]] } {
+    set first_stage $inst
+  }
+}
+set chain_14_last [[[[$block findBTerm {scan_out[14]}] getNet] getFirstOutput] getInst]
+while { [$chain_14_last findITerm Q] == "NULL" } {
+  set chain_14_last [[[[$chain_14_last findITerm A] getNet] getFirstOutput] getInst]
+}
+foreach iterm [[[$first_stage findITerm Q] getNet] getITerms] {
+  if { [[$iterm getMTerm] getName] == "SCD" } {
+    $iterm disconnect
+  }
+}
+[$first_stage findITerm SCD] connect [[$chain_14_last findITerm Q] getNet]
+
 # a core a fifth taller than the design needs
 set core [$block getCoreArea]
 $block setCoreArea [odb::Rect [$core xMin] [$core yMin] [$core xMax] [expr { [$core yMin] + [$core dy] * 6 / 5 }]]

@@ -189,7 +189,7 @@ check-floorplan: $(PNR)/3_place.odb $(PNR)/sync_instances.txt
 
 # the same check on a copy broken in each rule must fail on each
 PNR_BAD_RULES := 'bank B5 is R0' 'lies over' 'trk_sample\[0\] is not on the east edge' \
-	'mixes clock domains' 'signal layers are met1 to met5' 'utilization'
+	'mixes clock domains' 'ends on the synchronizer first stage' 'signal layers are met1 to met5' 'utilization'
 check-floorplan-fails: $(PNR)/3_place.odb $(PNR)/sync_instances.txt
 	CHECK_GOOD_DB=$< CHECK_BAD_DB=$(PNR)/floorplan_bad.odb \
 	  $(PNR_LAYPNR) -no_init -exit tests/cases/floorplan_bad.tcl > $(PNR)/logs/floorplan_bad.log 2>&1

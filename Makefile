@@ -85,7 +85,7 @@ signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory north
-	$(MAKE) --no-print-directory -j $(SIGNOFF_LEVELS) signoff-base signoff-north
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) signoff-base signoff-north
 
 OWN_CHECKS = $(sort $(filter-out %-fails check-north-%,$(shell sed -n 's/^\(check-[a-z0-9-]*\):.*/\1/p' Makefile tools/*.mk))) bench-four-state bench-lanes24
 signoff-base:

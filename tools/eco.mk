@@ -45,21 +45,32 @@ $(NORTH_SDC): constraints/quail_acq.sdc eco/north_tracking_share.patch
 	test $$(diff constraints/quail_acq.sdc $@.tmp | grep -c '^[<>]') -eq 2
 	mv -f $@.tmp $@
 
-$(NORTH)/patched.def $(NORTH)/changed_nets.txt &: $(NORTH_BASE)/final.def flow/north_eco.tcl $(NORTH_PIN_ORDER) \
-  flow/north.mk $(NORTH_SDC)
+# each step is redone when the content of its inputs changes, not their dates, as the base's stages
+NORTH_STAMPS := $(NORTH)/stamps
+$(NORTH_STAMPS)/patch.stamp: $(NORTH_BASE)/final.def flow/north_eco.tcl $(NORTH_PIN_ORDER) flow/north.mk \
+  $(NORTH_SDC) FORCE
+	$(content_stamp)
+$(NORTH_STAMPS)/route.stamp: flow/north_route.tcl FORCE
+	$(content_stamp)
+$(NORTH_STAMPS)/splice.stamp: flow/north_splice.py FORCE
+	$(content_stamp)
+$(NORTH_STAMPS)/finish.stamp: flow/north_finish.tcl $(NORTH_SDC) FORCE
+	$(content_stamp)
+
+$(NORTH)/patched.def $(NORTH)/changed_nets.txt &: $(NORTH_STAMPS)/patch.stamp
 	@mkdir -p $(NORTH)/logs
 	$(call north_run,flow/north_eco.tcl,$(NORTH)/logs/1_patch.log)
 
-$(NORTH)/routed.def: $(NORTH)/patched.def $(NORTH)/changed_nets.txt flow/north_route.tcl
+$(NORTH)/routed.def: $(NORTH)/patched.def $(NORTH)/changed_nets.txt $(NORTH_STAMPS)/route.stamp
 	$(call north_run,flow/north_route.tcl,$(NORTH)/logs/2_route.log)
 	@grep -E 'FLW-0986|Number of violations|antenna|jumpers|diodes' $(NORTH)/logs/2_route.log | tail -6
 
-$(NORTH)/6_final.def: $(NORTH)/routed.def flow/north_splice.py
+$(NORTH)/6_final.def: $(NORTH)/routed.def $(NORTH_STAMPS)/splice.stamp
 	SPLICE_PATCHED=$(NORTH)/patched.def SPLICE_ROUTED=$< SPLICE_CHANGED=$(NORTH)/changed_nets.txt \
 	  SPLICE_OUT=$@.tmp python3 flow/north_splice.py | tee $(NORTH)/logs/3_splice.log
 	mv -f $@.tmp $@
 
-$(NORTH)/6_final.odb $(NORTH)/6_final.v &: $(NORTH)/6_final.def $(NORTH_SDC) flow/north_finish.tcl
+$(NORTH)/6_final.odb $(NORTH)/6_final.v &: $(NORTH)/6_final.def $(NORTH_STAMPS)/finish.stamp
 	$(call north_run,flow/north_finish.tcl,$(NORTH)/logs/4_finish.log)
 	@grep 'FLW-0991' $(NORTH)/logs/4_finish.log
 

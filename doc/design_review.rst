@@ -199,13 +199,17 @@ here that has not passed yet stands in the pending list.
      - medium
      - The revision's script routes the changed nets in a session of their own, in which every
        other net is held as special wires, clock nets first, and splices their wiring into the
-       patched DEF. The held clock wires are counted before and after routing.
+       patched DEF. The held clock wires are counted before and after routing. The changed nets
+       keep double spacing from the held wires, because at the minimum spacing their coupling
+       moved port-register clock arrivals of the closed base by 10.5 ps.
      - The clock comparison (``make check-north-clock``): every clock sink's arrival and clock-pin
        slew at ss, derates off, on extracted wires, within 10 ps of the base. It passes on the
        trial on the layout of commit 0cead39, over 15,499 sinks, with a largest difference of
        4.1 ps in arrival and 5.5 ps in slew at the port registers, and on the layout with the
-       drawn tree with 4.9 ps and 0.9 ps. It fails on a base with two sinks moved by 11 ps (runs
-       ``eco-north-trial`` and ``eco-north-latest-base``).
+       drawn tree with 4.9 ps and 0.9 ps. On the closed base it failed on 46 port-region sinks
+       (up to 10.5 ps) until the changed nets kept double spacing, and then passed with 2.2 ps in
+       arrival and 0.2 ps in slew (run ``signoff-north``). It fails on a base with two sinks moved
+       by 11 ps (runs ``eco-north-trial`` and ``eco-north-latest-base``).
    * - C4
      - With ``scan_en`` free in the shift mode the functional inputs of the flops are live while
        the chains shift, so the first stage of each register-port synchronizer sees the other

@@ -142,3 +142,42 @@ hand-off view of the revision was written. The revision's limits are not in the 
 router's own last check in the routing session lists about 7,100 violations, all on the held
 special copies (off-grid centre lines and notches), none on a changed net. Those copies are not
 written back, and sign-off's routing check on the spliced layout finds none.
+
+Final run on the closed base
+----------------------------
+
+The revision was made again by ``make signoff`` on the base of commit 83082cb, whose clock tree
+has one tap a region. Its first clock comparison on this base failed on 46 sinks of the port
+region::
+
+    FAIL: u_track_port.trk_handoff[6]$_DFFE_PP_/CLK arrival 3.2816 ns, in the base 3.2712 ns (+10.4 ps)
+    clock comparison: 46 failures against 10 ps
+
+The arrival moved on the last two levels of the port registers' group net, whose buffers and wires
+are unchanged: the new tracking wires ran beside them at the minimum spacing and added coupling.
+The changed nets are now routed at double spacing from every held wire, and the comparison reads
++2.2 ps in arrival and +0.2 ps in slew at most.
+
+Its whole run beside the base's was stopped by the kernel when memory ran out. Made alone
+afterwards, it passed (run ``signoff-north``)::
+
+    SIGNOFF PASS quail_acq_north: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. csv-table::
+   :header: "figure", "signoff-north (83082cb)"
+   :widths: 50, 20
+
+   "tracking inputs, setup at ss, 65% (ns)", "+2.031"
+   "tracking outputs, setup at ss, 65% (ns)", "+2.106"
+   "tracking inputs, hold at ff (ns)", "+0.003"
+   "tracking outputs, hold at ff (ns)", "+0.261"
+   "design setup at ss, hold at ff (ns)", "+0.527, +0.003"
+   "touched instances (resized, moved, added, removed)", "54 (35, 19, 0, 0)"
+   "nets rerouted", "118"
+   "largest clock arrival and slew change at ss (ps)", "+2.2, +0.2"
+   "power and drop over the record", "181.8 mW, 0.046%"
+
+Its own checks passed in the same make: the 83 pins are in order, the latency is 8 edges in lanes
+0 and 31 of its netlist, all 16 chains flush, and the clock comparison passes. The lock check
+passes on the project's copy of the locked limits. The revision's own limits file, which repeats
+them with the tracking ports at 65%, is not in the lock.

@@ -42,4 +42,8 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "eco-north-latest-base", "96fcaa5", "north revision, sign-off, partial", "+0.281", "0", "+0.041 (ff)", "n/a", "0 (router)", "n/a", ":doc:`eco_north_trial`"
    "views-both-revisions", "8372eb3", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`views_both_revisions`"
    "clock-tree-trials", "db01f51", "clock tree", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`clock_tree_drawn`"
-   "route-drawn-tree", "b84cace", "sign-off, partial", "+0.285", "0", "+0.037 (ff)", "0", "n/a", "n/a", ":doc:`clock_tree_drawn`"
+   "route-drawn-tree", "9bb339c", "sign-off, partial", "+0.285", "0", "+0.037 (ff)", "0", "n/a", "n/a", ":doc:`clock_tree_drawn`"
+   "route-small-taps", "5e4f81f", "sign-off, partial (electrical failed: 63 clock pins over 0.5 ns)", "+0.281", "0", "+0.041 (ff)", "0", "0", "n/a", ":doc:`clock_tree_drawn`"
+   "route-region-taps", "dcce297", "sign-off, partial", "+0.527", "0", "+0.002 (ff)", "0", "0", "n/a", ":doc:`clock_tree_drawn`"
+   "signoff-closure", "83082cb", "sign-off", "+0.527", "0", "+0.002 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_closure`"
+   "signoff-north", "83082cb", "north revision, sign-off", "+0.527", "0", "+0.003 (ff)", "0", "0", "7,816,489 (core)", ":doc:`eco_north_trial`"

@@ -47,3 +47,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "route-region-taps", "dcce297", "sign-off, partial", "+0.527", "0", "+0.002 (ff)", "0", "0", "n/a", ":doc:`clock_tree_drawn`"
    "signoff-closure", "83082cb", "sign-off", "+0.527", "0", "+0.002 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_closure`"
    "signoff-north", "83082cb", "north revision, sign-off", "+0.527", "0", "+0.003 (ff)", "0", "0", "7,816,489 (core)", ":doc:`eco_north_trial`"
+   "release-base", "83082cb", "sign-off, release bars", "+0.527", "0", "+0.002 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_closure`"

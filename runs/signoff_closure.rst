@@ -13,6 +13,12 @@ out (both runs together and an equivalence run took the 47 GB of the machine). T
 search-window run and its own checks passed in the same make. Its whole run was then made on its
 own (run ``signoff-north``). One whole run at a time is the rule from here on.
 
+The release bars were applied in a run of their own on the same layout (run ``release-base``,
+``signoff run --release``), with the record compared::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS quail_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Changes since the last whole run
 --------------------------------
 

@@ -11,64 +11,89 @@ in `doc/interface.rst`.
 <img src="doc/images/routed.png" alt="routed layout" width="480">
 
 The routed block: eight record banks in two rows around the central channel, the two FFT buffers
-at the north-west, the lane array in the north region and the clock trunk (red) coming down from
-the north edge.
+at the north-west, the lane array in the north region, and the drawn clock trunk and branches
+(red) from the `smp_clk` pin on the north edge.
 
-## Targets and results
+## Release 1.0
 
-The sign-off command passes on the routed layout of commit 0cead39 (RTL at bdac2a9): `SIGNOFF
-PASS quail_acq: 29 passed`, run signoff-review-fixes, with its record in `runs/signoff.csv`. The
-block is **not signed off** by the specification's own terms, because one target that the command
-does not measure is missed: the project's clock check reads an insertion delay of up to 3.644 ns
-against 3.5 ns. Figures are from that run unless the run column says otherwise. Runs are in
-`runs/index.rst`.
+Release 1.0 delivers two revisions of the block. The base, `quail_acq`, has the tracking
+interface on the east edge. The north revision, `quail_acq_north`, moves the 83 tracking pins to
+the north edge by a scripted change on the base's routed layout, with the clock tree frozen and
+the tracking budgets at 65% (`flow/north_*.tcl`, `eco/`). Both come with their routed databases,
+GDS, LEF abstracts, Liberty at ss, tt and ff, netlists, SPEF and SDC (`make views`,
+`doc/handoff.rst`).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sample clock at ss, 1.60 V, 100 C, 5% OCV | setup slack >= 0 at 12.2189 ns | +0.680 ns (TNS 0) | signoff-review-fixes |
-| hold at ff, 1.95 V, -40 C | >= 0 | +0.084 ns | signoff-review-fixes |
-| register clock, shift mode | slack >= 0 at 20 ns and 40 ns | met at every corner | signoff-review-fixes |
-| size | about 37,000 cells, 24 to 32 lanes | 35,686 logic cells at 32 lanes | synth-review-fixes |
-| search throughput | <= 1,100 cycles a transform | 941 | signoff-review-fixes (bench workload) |
-| sample latency | last accumulator write by edge 8 | edge 8 in lane 0 and lane 31 | signoff-review-fixes (`make check-latency`) |
-| insertion delay, `smp_clk` | <= 3.5 ns | 3.237 to 3.644 ns (**missed**) | signoff-review-fixes (`make check-clock`) |
-| skew, `smp_clk` | <= 0.6 ns | 0.407 ns | signoff-review-fixes (`make check-clock`) |
-| port skew at the tracking registers | within the port budgets | 0.327 ns at ss | signoff-review-fixes |
-| outline | near 3:2 at 45% | 3,445.4 x 2,303.8 um (1.50), 44.8% | signoff-review-fixes |
-| routing layers | signals on met1 to met4 | met1 to met4, grid on met4 and met5 | signoff-review-fixes |
-| static IR drop | <= 2% a rail, during record and search | 0.046% (VDD) at 173.8 mW over the record; 0.046% VDD and 0.042% VSS at 143.9 mW over the search (estimates, since the SRAM views are typical only) | signoff-review-fixes, and its search-window run |
-| scan | 16 chains, none mixing domains | 15 on `smp_clk`, 1 on `reg_clk`, all flushed on the routed netlist | signoff-review-fixes (`make check-scan`) |
-| reset order | no reset pin reaches a port register | 17 endpoints, all in the synchronizers and the alive flag | signoff-review-fixes (`make check-reset-order`) |
-| coverage | 90% of lines and branches | 99.4% and 98.6% | signoff-review-fixes |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff-review-fixes |
-| DRC (KLayout deck and the router's check), antennas, LVS | clean | clean | signoff-review-fixes |
-| electrical | slew and capacitance within limits | within limits at every corner | signoff-review-fixes |
-| clock-pin slew at typical | <= 150 ps | 143.7 ps | signoff-review-fixes |
+Figures come from commit 83082cb: `make signoff` from an empty `build/` (run signoff-closure)
+for the base, and the north revision's whole run made alone afterwards (run signoff-north). The
+commits after 83082cb change documents, records, checks and make rules, not the design or the
+layout scripts. Runs are in `runs/index.rst`.
+
+Both revisions pass the sign-off command, and neither is **signed off** by the specification's
+own terms: the `smp_clk` insertion delay, 3.713 ns at ss with sign-off's maximum RC, misses the
+specification's 3.5 ns (`signoff/pending`).
+
+### Base, `quail_acq`
+
+`SIGNOFF PASS quail_acq: 29 passed` (run signoff-closure, with `--record`), and with the release
+bars `SIGNOFF PASS quail_acq: 30 passed`, the record compared (run release-base).
+
+| target | limit | measured |
+|---|---|---|
+| sample clock at ss, 1.60 V, 100 C, 5% OCV | setup slack >= 0 at 12.2189 ns | +0.527 ns (TNS 0) |
+| hold at ff, 1.95 V, -40 C | >= 0 | +0.002 ns |
+| shift mode, `scan_en` free | slack >= 0 at 40 ns | +11.402 ns setup, +0.002 ns hold |
+| size | about 37,000 cells, 24 to 32 lanes | 35,686 logic cells at 32 lanes |
+| search throughput | <= 1,100 cycles a transform | 941 |
+| sample latency | last accumulator write by edge 8 | edge 8 in lane 0 and lane 31 (`make check-latency`) |
+| insertion delay, `smp_clk` | <= 3.5 ns (built for 3.3 ns) | 3.349 to 3.713 ns (**missed**, `make check-clock`) |
+| skew, `smp_clk` | <= 0.6 ns (built for 0.45 ns) | 0.364 ns |
+| port-register skew | sign-off's rule | 0.300 ns at ss |
+| clock-pin slew at typical | <= 150 ps | 123.6 ps |
+| outline | 7.80 to 7.96 mm2 of die at 45% | 3,445.4 x 2,303.8 um (7.94 mm2), 45.1% |
+| routing layers | signals on met1 to met4 | met1 to met4, grid on met4 and met5 |
+| static IR drop | <= 2% a rail | 0.046% at 181.8 mW over the record, 0.046% at 151.1 mW over the search (estimates: typical SRAM views) |
+| scan | 16 chains, none mixing domains | 15 on `smp_clk`, 1 on `reg_clk`, all flushed on the routed netlist |
+| reset order | no reset pin reaches a port register | 17 endpoints, all in the synchronizers and the alive flag |
+| coverage | 90% of lines and branches | 99.4% and 98.6% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 |
+| DRC, LVS, antennas, routing, electrical | clean | clean |
+
+### North revision, `quail_acq_north`
+
+`SIGNOFF PASS quail_acq_north: 30 passed` (run signoff-north, with `--record`), its [frozen]
+comparison against the base's routed DEF included. The figures not listed are the base's.
+
+| target | limit | measured |
+|---|---|---|
+| tracking interface | north edge, committed order | 83 pins in order (`make check-north-pins`) |
+| tracking inputs at ss, 65% budget | setup slack >= 0 | +2.031 ns |
+| tracking outputs at ss, 65% budget | setup slack >= 0 | +2.106 ns |
+| hold at ff | >= 0 | +0.003 ns (tracking sample inputs), outputs +0.261 ns |
+| touched instances | <= 1,500 | 54 (35 resized, 19 moved, none added or removed), 118 nets rerouted |
+| clock tree frozen | no cell changed, every sink within 10 ps | frozen check passes; largest change 2.2 ps in arrival, 0.2 ps in slew (`make check-north-clock`) |
+| latency | unchanged, 8 edges | edge 8 in lane 0 and lane 31 on the revision's netlist |
+| equivalence | with the frozen RTL | equiv and rtl checks pass |
+| scan | all 16 chains | flushed on the revision's netlist |
+| power and static IR drop | <= 2% a rail | 181.8 mW and 0.046% over the record (estimates) |
+| DRC, LVS, antennas, routing, electrical | clean | clean |
 
 ## Status
 
 Closed: the specification and interface document, the reference model and its cases, the full RTL
-at 32 lanes, the self-checking bench (twelve runs, all passing, under 40 s), constraints of both
-modes, synthesis, the floorplan, placement with scan, the clock tree, routing, the GDS, the
-hand-off views of the final layout (`make views`, run views-review-fixes), the project's own
-checks and CI. The cases of the second design review (R10 to R14 in `doc/design_review.rst`) are
-closed: the sidebands are joined with E5b subtracted at odd phases and each carrier NCO has a
-start phase (CARR_PHASE), power and drop are judged over the record and over the search, each
-reset is asserted on clock edges so that no port word is half cleared, and the register-port
-handshake and the crossing at a short reset have their own bench runs. The electrical check's
-slew misses are closed: they sat on nets that the flow's case analysis of `scan_mode` hid from
-its repair (run route-scan-mode-nets). The RTL stands at commit bdac2a9; a later RTL change must
-cite a report, a review finding or a failing test.
+at 32 lanes (frozen at bdac2a9), the self-checking bench (twelve runs), constraints of both modes
+with `scan_en` timed in the shift mode, synthesis, the floorplan, placement with scan, the drawn
+clock tree, routing, the GDS, the north revision by a scripted change, the hand-off views of both
+revisions, the project's own checks and CI. The findings of both design reviews are in
+`doc/design_review.rst` with their results (R1 to R14, C1 to C4).
 
-Open, in `signoff/pending`: the clock check's insertion delay, 3.644 ns against 3.5 ns. The tree
-builder made a deeper tree for the current netlist than for the frozen RTL (2.725 to 3.193 ns
-there), and three changes of its settings did not bring it under the limit (runs/route_clock_tree_second.rst).
-The locked planned size of 74,000 cells is twice the specification's 37,000 and is listed as a
-pending point for the lock's owner. Not done yet: the ECO revision that moves the tracking
-interface to the north edge.
-
-Figures above come from the layout of commit 0cead39; the commits after it change documents,
-records and the layout picture only.
+Open:
+- `signoff/pending`: the `smp_clk` insertion delay, 3.713 ns against 3.5 ns (and the 3.3 ns the
+  tree was built for). 23 trials of three structures are in `runs/clock_tree_drawn.rst`; the
+  fastest tree (3.358 ns) broke sign-off's slew limit at its taps.
+- Hold at ff is +2 ps on the tracking sample inputs of the base.
+- Four control mutants survive (29 of 30, 16 of 20), listed in the sign-off report.
+- The release run of the north revision (`signoff run --release`) was started after the base's
+  and is not recorded here yet.
 
 ## Repository
 
@@ -79,10 +104,11 @@ records and the layout picture only.
 | `model/` | bit-exact reference model, signal synthesis and the case generator |
 | `tests/cases/` | cases written by `model/make_cases.py` and broken inputs for the own checks |
 | `constraints/` | SDC of both modes (`func`, `shift`) |
-| `flow/` | floorplan, macro, pin, power-grid, scan, clock-tree, routing and view scripts and settings |
-| `checks/` | the project's own checks: floorplan, scan flush, sample latency, clock tree, views |
+| `eco/` | the north revision's change to a copy of the constraints |
+| `flow/` | floorplan, macro, pin, power-grid, scan, clock-tree, routing, north-revision and view scripts and settings |
+| `checks/` | the project's own checks: floorplan, scan flush, sample latency, clock tree, north pins and clock comparison, views |
 | `tools/` | make rules and scripts that name the design tools, with their versions: see `tools/README.rst` |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration and hand-off notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -99,9 +125,11 @@ Test command, which CI runs:
 
 It runs the model's tests, the bench with coverage and mutants under the sign-off command, the
 bench at 24 lanes, the four-state run, the latency check, the flow through placement with its
-checks, the reset-order check of the synthesized netlist, equivalence of the placed netlist with
-the RTL, the early sign-off of the placed design, the floorplan and scan checks, and each own
-check on its broken input. `make place` builds the placed design, `make views` the hand-off
-views, and `make signoff` rebuilds every stage from a clean checkout to GDS and runs the whole
-sign-off, the power and drop over the workload's search window, and the project's own checks.
-Results go to `build/`.
+checks, the reset-order check of the synthesized netlist, equivalence of the globally placed
+netlist with the RTL, the early sign-off of the placed design, the floorplan and scan checks, and
+each own check on its broken input. `make place` builds the placed design, `make gds` the base's
+layout, `make north` the north revision, `make views` the hand-off views of both, and `make
+signoff` rebuilds both revisions from a clean checkout and runs each one's sign-off, the power
+and drop over the workload's search window, and the own checks. One whole sign-off run needs
+about 22 GB, so the two revisions run one after the other unless `SIGNOFF_LEVELS=2` is given on a
+larger machine. Results go to `build/`.

@@ -91,7 +91,8 @@ Open:
   tree was built for). 23 trials of three structures are in `runs/clock_tree_drawn.rst`; the
   fastest tree (3.358 ns) broke sign-off's slew limit at its taps.
 - Hold at ff is +2 ps on the tracking sample inputs of the base.
-- Four control mutants survive (29 of 30, 16 of 20), listed in the sign-off report.
+- One mutant of 30 and four of the 20 in control logic survive, listed in the sign-off report;
+  they need better tests.
 - The release run of the north revision (`signoff run --release`) was started after the base's
   and is not recorded here yet.
 

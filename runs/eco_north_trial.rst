@@ -177,7 +177,13 @@ afterwards, it passed (run ``signoff-north``)::
    "largest clock arrival and slew change at ss (ps)", "+2.2, +0.2"
    "power and drop over the record", "181.8 mW, 0.046%"
 
-Its own checks passed in the same make: the 83 pins are in order, the latency is 8 edges in lanes
+The release bars were applied in a run of their own on the same layout (run ``release-north``),
+with the record compared::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS quail_acq_north: 31 passed; not applicable: rebuilt, levels, faults
+
+Its own checks passed in the same make as its first whole run: the 83 pins are in order, the latency is 8 edges in lanes
 0 and 31 of its netlist, all 16 chains flush, and the clock comparison passes. The lock check
 passes on the project's copy of the locked limits. The revision's own limits file, which repeats
 them with the tracking ports at 65%, is not in the lock.

@@ -48,3 +48,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "signoff-closure", "83082cb", "sign-off", "+0.527", "0", "+0.002 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_closure`"
    "signoff-north", "83082cb", "north revision, sign-off", "+0.527", "0", "+0.003 (ff)", "0", "0", "7,816,489 (core)", ":doc:`eco_north_trial`"
    "release-base", "83082cb", "sign-off, release bars", "+0.527", "0", "+0.002 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_closure`"
+   "release-north", "83082cb", "north revision, sign-off, release bars", "+0.527", "0", "+0.003 (ff)", "0", "0", "7,816,489 (core)", ":doc:`eco_north_trial`"

@@ -61,7 +61,9 @@ bars `SIGNOFF PASS quail_acq: 30 passed`, the record compared (run release-base)
 ### North revision, `quail_acq_north`
 
 `SIGNOFF PASS quail_acq_north: 30 passed` (run signoff-north, with `--record`), its [frozen]
-comparison against the base's routed DEF included. The figures not listed are the base's.
+comparison against the base's routed DEF included, and with the release bars `SIGNOFF PASS
+quail_acq_north: 31 passed`, the record compared (run release-north). The figures not listed are
+the base's.
 
 | target | limit | measured |
 |---|---|---|
@@ -93,8 +95,6 @@ Open:
 - Hold at ff is +2 ps on the tracking sample inputs of the base.
 - One mutant of 30 and four of the 20 in control logic survive, listed in the sign-off report;
   they need better tests.
-- The release run of the north revision (`signoff run --release`) was started after the base's
-  and is not recorded here yet.
 
 ## Repository
 

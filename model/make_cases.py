@@ -77,6 +77,12 @@ def plant(cfg, lanes, count, seed, phase, bin_, hypothesis, amplitude, samples_f
         seed=seed)
 
 
+def saturated_sums(sums, shift):
+    """Counts of joined sums [I, Q] that sat8 clips at 127 and at -128."""
+    joined = model.join_array(sums, shift)
+    return (joined > 127).sum(axis=(0, 1)), (joined < -128).sum(axis=(0, 1))
+
+
 def hex_lines(words, digits):
     return ''.join('%0*x\n' % (digits, w) for w in words)
 
@@ -124,6 +130,10 @@ def write_case(name, cfg, lanes, samples, start_at=0, planted=None, notes=(), se
     if result['late']:
         lines.append('expected: late start, no search, result registers keep their reset values')
     else:
+        high, low = saturated_sums(result['lane_sums'], c['COMBINE_SHIFT'])
+        if high.any() or low.any():
+            lines.append('saturated sums: I %d above 127 and %d below -128, Q %d above 127 and %d below -128' % (
+                high[0], low[0], high[1], low[1]))
         mag, hyp, phase, bin_ = result['best'][0]
         lines.append('expected best cell: hypothesis %d, phase %d, bin %d, magnitude %d' % (hyp, phase, bin_, mag))
         lines.append('expected noise floor %d, metric %d, handoff 0x%016x' % (
@@ -178,13 +188,25 @@ def aligned(cfg, lanes, phase):
     return dict(cfg, **synthesis.sideband_phases(cfg, code_phase, phase))
 
 
-def planted_case(name, cfg, lanes, seed, phase, bin_, hypothesis, amplitude, start_at=0, notes=()):
+def planted_input(cfg, lanes, seed, phase, bin_, hypothesis, amplitude):
     cfg = aligned(cfg, lanes, phase)
     count = model.config(cfg)['START_COUNT'] + RECORD
-    samples = plant(cfg, lanes, count, seed, phase, bin_, hypothesis, amplitude)
+    return cfg, plant(cfg, lanes, count, seed, phase, bin_, hypothesis, amplitude)
+
+
+def planted_case(name, cfg, lanes, seed, phase, bin_, hypothesis, amplitude, start_at=0, notes=()):
+    cfg, samples = planted_input(cfg, lanes, seed, phase, bin_, hypothesis, amplitude)
     notes = planted_notes(phase, bin_, hypothesis, amplitude, cfg, lanes) + tuple(notes)
     write_case(name, cfg, lanes, samples, start_at, (hypothesis, phase, bin_), notes, seed)
     return samples
+
+
+def saturate_case():
+    """planted_case arguments of the saturate case, which the model's tests read too."""
+    cfg = dwell_config(
+        110, START_COUNT=600, CODE_START=1500, CODE_START_SEC=55, COMBINE_SHIFT=2,
+        DRIFT_STEP=[0, 250, -250 & 0xFFFF], CHIRP_RATE=[0, 3000, -3000 & 0xFFFFFF])
+    return {'cfg': cfg, 'lanes': 32, 'seed': 10, 'phase': 27, 'bin_': 12, 'hypothesis': 0, 'amplitude': 1.0}
 
 
 def main():
@@ -234,6 +256,10 @@ def main():
         DRIFT_STEP=[1200, -1200 & 0xFFFF, 16000], CHIRP_RATE=[0, 0, 0])
     planted_case('drift', drift, 32, 5, phase=5, bin_=90, hypothesis=0, amplitude=0.3,
                  notes=('CODE_START written as chip 16000 and secondary 120, stored as 10229 and 99',))
+
+    # a strong signal at an odd phase and a shift of 2 drive I and Q past both limits of sat8
+    planted_case('saturate', **saturate_case(),
+                 notes=('COMBINE_SHIFT 2, and about three times the amplitude of the other cases',))
 
     # start counts: 1 behind, 100 ahead with a short arming, 3000 ahead
     late = dwell_config(106, START_COUNT=199, CODE_START=3000)

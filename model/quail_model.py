@@ -297,12 +297,16 @@ def lane_sums(cfg, lanes, samples, blocks=BLOCKS):
 
 # combine and banks
 
-def combine_array(sums, shift):
+def join_array(sums, shift):
+    """Joined and shifted sums [block][phase][I/Q] before sat8."""
     sums = np.asarray(sums, dtype=np.int64)
     phases = sums.shape[2]
     sign = (1 - 2 * (np.arange(phases) & 1)).reshape(1, phases, 1)
-    joined = (sums[0] + sign * sums[1]) >> (shift & 0x1F)
-    return np.clip(joined, -128, 127)
+    return (sums[0] + sign * sums[1]) >> (shift & 0x1F)
+
+
+def combine_array(sums, shift):
+    return np.clip(join_array(sums, shift), -128, 127)
 
 
 def combine(sums, shift):

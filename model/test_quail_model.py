@@ -1,6 +1,7 @@
 import filecmp
 import importlib.util
 import sys
+from functools import lru_cache
 from pathlib import Path
 
 import numpy as np
@@ -611,7 +612,7 @@ def test_detection_catches_signal_of_other_prn():
 def check_cases_match(generated, committed):
     # tests/cases also holds inputs of other checks, so only the generated names are compared
     names = sorted(p.name for p in generated.iterdir())
-    assert len(names) == 9 * 4
+    assert len(names) == 10 * 4
     match, mismatch, errors = filecmp.cmpfiles(committed, generated, names, shallow=False)
     assert not mismatch and not errors
 
@@ -635,6 +636,40 @@ def test_cases_check_catches_edited_case(tmp_path):
     path.write_text(path.read_text().replace('0', '1', 1))
     with pytest.raises(AssertionError):
         check_cases_match(tmp_path / 'one', tmp_path / 'two')
+
+
+# saturation case
+
+make_cases = load('make_cases', HERE / 'make_cases.py')
+
+
+@lru_cache(maxsize=None)
+def saturate_sums():
+    args = make_cases.saturate_case()
+    cfg, samples = make_cases.planted_input(
+        args['cfg'], args['lanes'], args['seed'], args['phase'], args['bin_'], args['hypothesis'], args['amplitude'])
+    c = model.config(cfg)
+    return model.lane_sum_array(c, args['lanes'], samples[c['START_COUNT']:]), c['COMBINE_SHIFT']
+
+
+def check_saturation(sums, shift):
+    joined = model.join_array(sums, shift)
+    x = model.combine_array(sums, shift)
+    for part in (0, 1):
+        high = joined[..., part] > 127
+        low = joined[..., part] < -128
+        assert high.sum() > 0 and low.sum() > 0
+        assert (x[..., part][high] == 127).all() and (x[..., part][low] == -128).all()
+
+
+def test_saturate_case_reaches_both_limits():
+    check_saturation(*saturate_sums())
+
+
+def test_saturation_check_catches_sums_within_range():
+    sums, _ = saturate_sums()
+    with pytest.raises(AssertionError):
+        check_saturation(sums, 4)
 
 
 # sample-by-sample reference

@@ -1758,10 +1758,16 @@ module quail_acq_tb;
     check_config("after requests held across resets");
   endtask
 
+  // the saturate case shares this run, since the bench is held to twelve runs
   task automatic test_drift();
     reset_both();
     read_id();
     dwell_begin("drift");
+    dwell_finish();
+
+    // sums past both limits of sat8
+    reset_both();
+    dwell_begin("saturate");
     dwell_finish();
   endtask
 

@@ -21,7 +21,7 @@ define bench_verdict
 grep -v -E '^(- |FIGURE |SIGNOFF |poppy: )|: warning: |^[[:space:]]*$$' $(1) | tail -1 | grep -qx 'BENCH PASS'
 endef
 
-.PHONY: bench bench-lanes24 bench-four-state
+.PHONY: bench bench-lanes24 bench-four-state bench-saturation-fails
 
 # the SRAM models print every access unless VERBOSE is 0
 $(SIM_DIR)/models/%.v: $(SIM_SRAM)/%.v
@@ -76,3 +76,24 @@ bench-four-state: $(SIM_MODELS)
 	  $(POPPY_RUN) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/run.log 2>&1; \
 	  status=$$?; grep -E 'ERROR|BENCH|rror' $(SIM_DIR)/poppy/run.log | head -20; \
 	  test $$status -eq 0 && $(call bench_verdict,$(SIM_DIR)/poppy/run.log)
+
+# the drift run on a copy of the combine unit whose sat8 wraps must fail on the saturate case's
+# handoff word and result registers, and on nothing of the drift case
+$(SIM_DIR)/wrap/acq_combine.sv: rtl/acq_combine.sv
+	@mkdir -p $(dir $@)
+	sed -E "s/scale = 8'h(7F|80);/scale = shifted[7:0];/" $< > $@.tmp
+	test $$(grep -c 'scale = shifted\[7:0\];' $@.tmp) -eq 3
+	mv -f $@.tmp $@
+
+bench-saturation-fails: $(SIM_MODELS) $(SIM_DIR)/wrap/acq_combine.sv
+	poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top $(SIM_TOP) --cache $(SIM_DIR)/wrap/cache \
+	  --threads $(THREADS) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_MODELS) \
+	  $(filter-out rtl/acq_combine.sv,$(RTL_FILES)) $(SIM_DIR)/wrap/acq_combine.sv $(SIM_BENCH) \
+	  +test=drift +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/wrap/run.log 2>&1
+	@grep -E 'ERROR|BENCH' $(SIM_DIR)/wrap/run.log | head -20
+	@if $(call bench_verdict,$(SIM_DIR)/wrap/run.log); then \
+	  echo "bench-saturation-fails: the drift run passed a combine unit that wraps"; exit 1; fi
+	@grep -q '^ERROR .* drift: saturate: handoff 0x[0-9a-f]*, expected 0x' $(SIM_DIR)/wrap/run.log
+	@grep -q '^ERROR .* drift: saturate HANDOFF_LO: ' $(SIM_DIR)/wrap/run.log
+	@! grep -q '^ERROR .* drift: drift' $(SIM_DIR)/wrap/run.log
+	@echo "bench-saturation-fails: the wrapping combine unit failed the saturate case on its handoff word"

@@ -63,9 +63,9 @@ check-reset-order-fails: $(RESET_ORDER_BAD) $(SRAM_LIBS)
 	@echo "check-reset-order failed the old synchronizer on its port register and reset, through the clear arc"
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test function bench-lanes24 bench-four-state check-latency check-latency-fails \
-	ci-flow ci-flow-fails check-reset-order check-reset-order-fails equivalence-flow early \
-	check-floorplan check-floorplan-fails check-scan check-scan-fails
+CI_STEPS := model-test function bench-lanes24 bench-four-state bench-saturation-fails check-latency \
+	check-latency-fails ci-flow ci-flow-fails check-reset-order check-reset-order-fails equivalence-flow \
+	early check-floorplan check-floorplan-fails check-scan check-scan-fails
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \

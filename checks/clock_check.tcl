@@ -117,52 +117,164 @@ proc upstream { iterm } {
   return $chain
 }
 
+# the rising edge at the pin reaches a pin behind an odd count of inverters
+# as a fall
 proc arrival_at { iterm } {
-  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+  set inverted 0
+  foreach input [upstream $iterm] {
+    if { [string match *clkinv* [[[$input getInst] getMaster] getName]] } {
+      incr inverted
+    }
+  }
+  set edge [expr { $inverted % 2 ? "fall" : "rise" }]
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_$edge]
 }
 
-set taps [dict create]
-set tap_earliest [dict create]
+# per last drawn stage, its latest sink: the arrival at the stage's input,
+# the stage and wire to the gate or driver, the gate or driver to the
+# register, and the drawn inverters and delay cells on the way; a sink
+# behind an odd count of inverters is clocked on the falling edge
+set groups [dict create]
+set odd 0
 dict for {name pin} $sinks {
   if { [lmap c [get_property $pin clocks] { get_name $c }] != "smp_clk" } {
     continue
   }
   set sink [[ord::get_db_block] findITerm $name]
-  set branch ""
-  set tap ""
+  set last ""
   set driver ""
+  set inverters 0
+  set delays 0
   foreach input [upstream $sink] {
     set inst_name [[$input getInst] getName]
     set master_name [[[$input getInst] getMaster] getName]
-    if { $driver == "" && ([string match clock_group_* $inst_name] || [string match *dlclkp* $master_name]) } {
+    if { $driver == "" && ([string match clock_driver_* $inst_name] || [string match *dlclkp* $master_name]) } {
       set driver $input
-    } elseif { [string match clock_tap_* $inst_name] } {
-      set tap $input
-    } elseif { [string match clock_branch_* $inst_name] } {
-      set branch $input
+    } elseif { $last == "" && [string match clock_last_stage_* $inst_name] } {
+      set last $input
+    }
+    if { [string match *clkinv* $master_name] } {
+      incr inverters
+    } elseif { [string match *clkdlybuf* $master_name] } {
+      incr delays
     }
   }
-  if { $branch == "" || $tap == "" || $driver == "" } {
-    fail "$name is not below a drawn branch, tap and driver"
+  if { $inverters % 2 != 0 } {
+    incr odd
+  }
+  if { ![string match *u_sram* $name] && $driver == "" || $last == "" } {
+    fail "$name is not below a last drawn stage and a gate or driver"
+    continue
+  }
+  if { $driver == "" } {
+    set driver $sink
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  set region [[$last getInst] getName]
+  if { ![dict exists $groups $region] || $arrival > [lindex [dict get $groups $region] end] } {
+    dict set groups $region [list $name $inverters $delays [arrival_at $last] [arrival_at $driver] $arrival]
+  }
+}
+if { $odd > 0 } {
+  fail "$odd smp_clk sinks are behind an odd number of inverters"
+}
+puts "smp_clk by last drawn stage, latest sink (ns): inverters and delay cells above it, pin to the stage, stage to gate or driver, gate or driver to register"
+set rows {}
+dict for {region row} $groups {
+  lappend rows [concat [list $region] $row]
+}
+foreach row [lsort -real -decreasing -index end $rows] {
+  lassign $row region latest_pin inverters delays stage driver latest
+  puts [format "  %-22s %2d %2d %6.3f %6.3f %6.3f   %6.3f  %s" $region $inverters $delays $stage \
+    [expr { $driver - $stage }] [expr { $latest - $driver }] $latest $latest_pin]
+}
+
+# drawn stages against their limits: at most CHECK_STAGE_FANOUT drawn
+# stages and CHECK_STAGE_LOAD of pins and wire on each, at most
+# CHECK_LAST_STAGE_LOADS gates, drivers and SRAM pins on a last stage; gates
+# and drivers that drive their registers directly are listed by load
+set stage_fanout $::env(CHECK_STAGE_FANOUT)
+set stage_load $::env(CHECK_STAGE_LOAD)
+set last_loads $::env(CHECK_LAST_STAGE_LOADS)
+set worst_load 0
+set worst_fanout 0
+set worst_last 0
+set stages 0
+set direct [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set inst_name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output $iterm
+    }
+  }
+  if { $output == "" } {
+    continue
+  }
+  set net [$output getNet]
+  set load [get_property [get_nets [$net getName]] capacitance]
+  if { [string match clock_*stage_* $inst_name] } {
+    incr stages
+    set fanout 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr count
+        if { [string match clock_*stage_* [[$iterm getInst] getName]] } {
+          incr fanout
+        }
+      }
+    }
+    if { $count == 0 } {
+      fail "$inst_name drives nothing"
+    }
+    if { [string match clock_last_stage_* $inst_name] } {
+      set worst_last [expr { max($worst_last, $count) }]
+      if { $count > $last_loads } {
+        fail "$inst_name drives $count loads, over $last_loads"
+      }
+    }
+    set worst_fanout [expr { max($worst_fanout, $fanout) }]
+    set worst_load [expr { max($worst_load, $load) }]
+    if { $fanout > $stage_fanout } {
+      fail "$inst_name drives $fanout drawn stages, over $stage_fanout"
+    }
+    if { $load > $stage_load } {
+      fail [format "%s drives %.3f pF, over %.3f pF" $inst_name $load $stage_load]
+    }
+  } elseif { [odb::dbBoolProperty_find $inst clock_direct] != "NULL" } {
+    dict lappend direct $master_name $load
+  }
+}
+puts [format "drawn stages: %d, largest load %.3f pF, most drawn stages on one %d, most loads on a last stage %d" \
+  $stages $worst_load $worst_fanout $worst_last]
+dict for {master loads} $direct {
+  puts [format "  %s driving registers directly: %d, load %.3f to %.3f pF" $master [llength $loads] \
+    [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+}
+
+# tracking port registers against the mean arrival, which the port budgets
+# count from
+set total 0
+set count 0
+set port [dict create]
+dict for {name pin} $sinks {
+  if { [lmap c [get_property $pin clocks] { get_name $c }] != "smp_clk" } {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  regsub {^clock_tap_buffer_} [[$tap getInst] getName] {} region
-  if { ![dict exists $taps $region] || $arrival > [lindex [dict get $taps $region] end] } {
-    dict set taps $region [list $name [arrival_at $branch] [arrival_at $tap] [arrival_at $driver] $arrival]
-  }
-  if { ![dict exists $tap_earliest $region] || $early < [dict get $tap_earliest $region] } {
-    dict set tap_earliest $region $early
+  set total [expr { $total + $arrival }]
+  incr count
+  if { [string match u_track_port.* $name] } {
+    dict set port $name $arrival
   }
 }
-puts "smp_clk by tap, latest sink (ns): pin and trunk, branch, tap to driver, driver to register; earliest to latest"
-foreach region [lsort [dict keys $taps]] {
-  lassign [dict get $taps $region] latest_pin branch tap driver latest
-  set earliest [dict get $tap_earliest $region]
-  puts [format "  %-18s %6.3f %6.3f %6.3f %6.3f   %6.3f to %6.3f  %s" $region $branch \
-    [expr { $tap - $branch }] [expr { $driver - $tap }] [expr { $latest - $driver }] $earliest $latest $latest_pin]
-}
+set mean [expr { $total / $count }]
+set offsets [lmap arrival [dict values $port] { expr { $arrival - $mean } }]
+puts [format "smp_clk mean arrival %.3f ns; %d tracking port registers %+.3f to %+.3f ns from it" \
+  $mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 if { $failures > 0 } {
   puts "clock check: $failures failures"

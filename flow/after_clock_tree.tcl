@@ -4,22 +4,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCKED_SDC)
 estimate_parasitics -placement
 
-# taps and then drivers are balanced by measured delay
+# gates, drivers and SRAM clock pins are balanced by measured delay, each
+# early one behind delay cells
 source [file join [file dirname [info script]] clock_balance.tcl]
-set tap_inputs {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match clock_tap_* [$inst getName]] } {
-    lappend tap_inputs [$inst findITerm A]
-  }
-}
 set driver_inputs [clock_driver_inputs]
-set branch_ends [concat [lmap input $tap_inputs { [$input getNet] getName }] \
-  [lmap input $tap_inputs { [$input getInst] getName }]]
-unset_dont_touch $branch_ends
-set delayed_taps [balance_inputs $tap_inputs 4 1 0]
-set_dont_touch $branch_ends
-set delayed_drivers [balance_inputs $driver_inputs 3 1 0]
-utl::info FLW 974 "delay cells: $delayed_taps ahead of [llength $tap_inputs] taps, $delayed_drivers ahead of [llength $driver_inputs] drivers"
+set delayed_drivers [balance_inputs $driver_inputs 4 1 0.05]
+utl::info FLW 974 "delay cells: $delayed_drivers ahead of [llength $driver_inputs] gates, drivers and SRAM clock pins"
 
 # leaf drivers whose clock pins see more than CLOCK_LEAF_SLEW at ss take the
 # next larger size of their kind: sign-off allows 0.15 ns at typical, about

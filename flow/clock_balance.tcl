@@ -120,15 +120,23 @@ proc balance_inputs { inputs rounds estimate margin } {
   return $added
 }
 
-# gates and group drivers, each one level above its registers
+# gates and drivers, each one level above its registers, and SRAM clock pins
 proc clock_driver_inputs { } {
   set inputs {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match clock_group_* [$inst getName]] } {
+    if { [string match clock_driver_* [$inst getName]] } {
       lappend inputs [$inst findITerm A]
     } elseif { [string match *dlclkp* [[$inst getMaster] getName]] } {
       lappend inputs [$inst findITerm CLK]
+    } elseif { [[$inst getMaster] isBlock] } {
+      foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+          lappend inputs $iterm
+        }
+      }
     }
   }
   return $inputs
 }
+

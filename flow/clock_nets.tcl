@@ -1,17 +1,20 @@
 source [file join [file dirname [info script]] before_legalize.tcl]
 
-# the tree builder builds only below the drawn taps: on the taps, on every
-# group driver and gate, and on the register clock
+# the tree builder builds only the leaf levels below the gates and drivers
+# that do not drive their registers directly, and the register clock
 set tree_nets [list reg_clk]
-foreach net [[ord::get_db_block] getNets] {
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" } {
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match clock_driver_* [$inst getName]] && ![string match *dlclkp* $master] } {
     continue
   }
-  set master [[$driver getInst] getMaster]
-  if { [string match clock_tap_* [$net getName]] || [string match clock_group_* [$net getName]]
-       || [string match *dlclkp* [$master getName]] } {
-    lappend tree_nets [$net getName]
+  if { [odb::dbBoolProperty_find $inst clock_direct] != "NULL" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend tree_nets [[$iterm getNet] getName]
+    }
   }
 }
 utl::info FLW 973 "tree built on [llength $tree_nets] nets"

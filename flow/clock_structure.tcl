@@ -3,13 +3,12 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
-set group_master [$db findMaster $::env(CLOCK_GROUP_CELL)]
+set stage_master [$db findMaster $::env(CLOCK_STAGE_CELL)]
+set driver_master [$db findMaster $::env(CLOCK_DRIVER_CELL)]
 set group_limit $::env(CLOCK_GROUP_SINKS)
 set group_span [expr { round($::env(CLOCK_GROUP_SPAN) * $dbu) }]
-set repeat_reach [expr { round($::env(CLOCK_REPEAT_DISTANCE) * $dbu) }]
 set halo [expr { round($::env(MACRO_HALO) * $dbu) }]
-set row_height [$trunk_master getHeight]
+set row_height [$stage_master getHeight]
 set core [$block getCoreArea]
 set clock_port [$block findBTerm smp_clk]
 set clock_net [$clock_port getNet]
@@ -67,216 +66,397 @@ proc clock_loads { net } {
   return $loads
 }
 
-# clock gates split by location
+proc cell_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# sink trees from the macro rows: the north region above row B, row A and
+# the south strip, and the central channel with the east strip, west and
+# east of the pin
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set row_a {}
+set row_b {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "sky130_sram_2kbyte_1rw1r_32x512_8" } {
+    set box [$inst getBBox]
+    if { [llength $row_a] == 0 || [$box yMin] < [lindex $row_a 0] } {
+      set row_a [list [$box yMin] [$box yMax]]
+    }
+    if { [llength $row_b] == 0 || [$box yMax] > [lindex $row_b 1] } {
+      set row_b [list [$box yMin] [$box yMax] [$box xMax]]
+    }
+  }
+}
+set ::clock_region(pin_x) $pin_x
+set ::clock_region(row_a_middle) [expr { ([lindex $row_a 0] + [lindex $row_a 1]) / 2 }]
+set ::clock_region(row_b_top) [expr { [lindex $row_b 1] + $halo }]
+set ::clock_region(bank_east) [expr { [lindex $row_b 2] + $halo }]
+
+proc sink_tree { x y } {
+  upvar #0 clock_region bound
+  if { $y >= $bound(row_b_top) } {
+    return north
+  }
+  if { $y < $bound(row_a_middle) } {
+    return south
+  }
+  return [expr { $x < $bound(pin_x) ? "west" : "east" }]
+}
+
+# the latest groups, row A with the south strip and the east strip, have
+# gates and drivers that drive their registers with no builder level
+proc direct_drive { x y } {
+  upvar #0 clock_region bound
+  set tree [sink_tree $x $y]
+  return [expr { $tree == "south" || ($tree == "east" && $x >= $bound(bank_east)) }]
+}
+
+# clock pin load of a part driven directly from its centre: pins and a
+# rectilinear Steiner estimate over the part's box
+proc part_load { sinks } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu }]
+  set height [expr { double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
+  set count [llength $sinks]
+  set wire [expr { 0.7 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + ($width + $height) / 2 }]
+  return [expr { $count * $::env(CLOCK_SINK_PIN_CAP) + $wire * $::env(CLOCK_LEAF_WIRE_CAP) }]
+}
+
+proc bisect_load { sinks limit } {
+  if { [llength $sinks] <= 1 || [part_load $sinks] <= $limit } {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [bisect_load [lrange $sorted 0 $half-1] $limit] [bisect_load [lrange $sorted $half end] $limit]]
+}
+
+proc mark_direct { inst } {
+  odb::dbBoolProperty_create $inst clock_direct 1
+}
+
+# clock gates split by location, in parts of at most CLOCK_DIRECT_GATE_LOAD
+# where they drive their registers directly, and of CLOCK_GROUP_SINKS
+# within CLOCK_GROUP_SPAN elsewhere
 set split_gates 0
+set direct_gates 0
 foreach iterm [clock_loads $clock_net] {
   set gate [$iterm getInst]
   if { ![string match *dlclkp* [[$gate getMaster] getName]] } {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
-  set parts [bisect [located [clock_loads $gated_net]] $group_limit $group_span]
-  lassign [centroid [lindex $parts 0]] x y
-  $gate setLocation [expr { $x - [[$gate getMaster] getWidth] / 2 }] [expr { $y - $row_height / 2 }]
+  set near {}
+  set far {}
+  foreach sink [located [clock_loads $gated_net]] {
+    if { [direct_drive [lindex $sink 1] [lindex $sink 2]] } {
+      lappend far $sink
+    } else {
+      lappend near $sink
+    }
+  }
+  set parts {}
+  set direct_parts {}
+  if { [llength $near] > 0 } {
+    set parts [bisect $near $group_limit $group_span]
+  }
+  if { [llength $far] > 0 } {
+    set direct_parts [bisect_load $far $::env(CLOCK_DIRECT_GATE_LOAD)]
+  }
   set part_index 0
-  foreach part [lrange $parts 1 end] {
-    incr part_index
+  foreach part [concat $parts $direct_parts] {
     lassign [centroid $part] x y
-    set copy [place_clock_cell $block [$gate getMaster] "[$gate getName]_part$part_index" $x $y]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    if { $part_index == 0 } {
+      set copy $gate
+      $gate setLocation [expr { $x - [[$gate getMaster] getWidth] / 2 }] [expr { $y - $row_height / 2 }]
+    } else {
+      set copy [place_clock_cell $block [$gate getMaster] "[$gate getName]_part$part_index" $x $y]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [clock_net_create $block "[$gated_net getName]_part$part_index"]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      incr split_gates
     }
-    set copy_net [clock_net_create $block "[$gated_net getName]_part$part_index"]
-    [$copy findITerm GCLK] connect $copy_net
-    foreach sink $part {
-      [lindex $sink 0] disconnect
-      [lindex $sink 0] connect $copy_net
+    if { $part_index >= [llength $parts] } {
+      mark_direct $copy
+      incr direct_gates
     }
-    incr split_gates
+    incr part_index
   }
 }
-utl::info FLW 970 "$split_gates clock gate copies placed beside their registers"
+utl::info FLW 970 "$split_gates clock gate copies placed beside their registers, $direct_gates driving them directly"
 
-# sink regions from the macro rows: row A and the south strip (west and
-# east of the pin), the central channel with row B (west and east of the
-# pin), the east strip, the north-west corner with the FFT buffers, and
-# the rest of the north region in four quarters
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-set bank_tops {}
-set bank_east 0
-set buffer_east 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "sky130_sram_2kbyte_1rw1r_32x512_8" } {
-    lappend bank_tops [[$inst getBBox] yMax]
-    set bank_east [expr { max($bank_east, [[$inst getBBox] xMax]) }]
-  } elseif { [[$inst getMaster] getName] == "sky130_sram_1kbyte_1rw1r_32x256_8" } {
-    set buffer_east [expr { max($buffer_east, [[$inst getBBox] xMax]) }]
-  }
-}
-set ::clock_region(corner_east) [expr { $buffer_east + $halo }]
-set ::clock_region(row_a_top) [expr { [tcl::mathfunc::min {*}$bank_tops] + $halo }]
-set ::clock_region(row_b_top) [expr { [tcl::mathfunc::max {*}$bank_tops] + $halo }]
-set ::clock_region(bank_east) $bank_east
-set ::clock_region(pin_x) $pin_x
-set row_b_top $::clock_region(row_b_top)
-
-set north_xs {}
-set north_ys {}
-foreach sink [located [clock_loads $clock_net]] {
-  if { [lindex $sink 2] >= $row_b_top && [lindex $sink 1] >= $::clock_region(corner_east) } {
-    lappend north_xs [lindex $sink 1]
-    lappend north_ys [lindex $sink 2]
-  }
-}
-set ::clock_region(north_x) [lindex [lsort -integer $north_xs] [expr { [llength $north_xs] / 2 }]]
-set ::clock_region(north_y) [lindex [lsort -integer $north_ys] [expr { [llength $north_ys] / 2 }]]
-
-proc sink_region { x y } {
-  upvar #0 clock_region bound
-  if { $y < $bound(row_a_top) } {
-    return [expr { $x < $bound(pin_x) ? "south_west" : "south_east" }]
-  }
-  if { $y < $bound(row_b_top) } {
-    if { $x >= $bound(bank_east) } {
-      return east
-    }
-    return [expr { $x < $bound(pin_x) ? "channel_west" : "channel_east" }]
-  }
-  if { $x < $bound(corner_east) } {
-    return north_corner
-  }
-  set side [expr { $x < $bound(north_x) ? "west" : "east" }]
-  return [expr { $y < $bound(north_y) ? "north_lower_$side" : "north_upper_$side" }]
-}
-
-# a buffer in place of a gate for every group of ungated registers, and one
-# for each macro clock pin, so that every register and macro is one driver
-# below its region's tap
-set tap_loads [dict create]
+# a driver in place of a gate for every group of ungated registers, loaded
+# like a gate that drives its registers directly
+set driver_index 0
 set ungated [dict create]
-set macro_pins [dict create]
 foreach sink [located [clock_loads $clock_net]] {
   lassign $sink iterm x y
   set inst [$iterm getInst]
-  set region [sink_region $x $y]
   if { [string match *dlclkp* [[$inst getMaster] getName]] } {
-    dict lappend tap_loads $region $sink
-  } elseif { [[$inst getMaster] isBlock] } {
-    dict lappend macro_pins [$inst getName] $sink
-  } else {
-    dict lappend ungated $region $sink
+    continue
+  }
+  if { ![[$inst getMaster] isBlock] } {
+    dict lappend ungated [sink_tree $x $y] $sink
   }
 }
-
-set group_index 0
-proc add_group_driver { sinks } {
-  upvar 1 block block group_master group_master group_index group_index tap_loads tap_loads
-  lassign [centroid $sinks] x y
-  set driver [place_clock_cell $block $group_master clock_group_buffer_$group_index $x $y]
-  set net [clock_net_create $block clock_group_$group_index]
-  [$driver findITerm X] connect $net
-  foreach sink $sinks {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $net
-  }
-  lassign [$driver getLocation] x y
-  dict lappend tap_loads [sink_region $x $y] [list [$driver findITerm A] $x $y]
-  incr group_index
-}
-dict for {region sinks} $ungated {
-  foreach part [bisect $sinks $group_limit $group_span] {
-    add_group_driver $part
-  }
-}
-dict for {macro sinks} $macro_pins {
-  foreach sink $sinks {
-    add_group_driver [list $sink]
-  }
-}
-utl::info FLW 971 "$group_index group drivers for ungated registers and macros"
-
-# trunk: one buffer at the pin feeds the branches of the north region,
-# and a second drives the trunk down to the root over the row B channel
-# that the pin stands above, where the other branches start
-set trunk [place_clock_cell $block $trunk_master clock_trunk_buffer_0 $pin_x [expr { [$core yMax] - $row_height }]]
-[$trunk findITerm A] connect $clock_net
-set trunk_net [clock_net_create $block clock_trunk_0]
-[$trunk findITerm X] connect $trunk_net
-set north_root_y [expr { [$core yMax] - 2 * $row_height }]
-set descent [place_clock_cell $block $trunk_master clock_trunk_buffer_1 $pin_x $north_root_y]
-[$descent findITerm A] connect $trunk_net
-set descent_net [clock_net_create $block clock_trunk_1]
-[$descent findITerm X] connect $descent_net
-set south_root_y [expr { $row_b_top + 2 * $row_height }]
-set clock_cells [list $trunk $descent]
-set held_nets [list $clock_net $trunk_net $descent_net]
-
-set branch_index 0
-dict for {region drivers} $tap_loads {
-  lassign [centroid $drivers] end_x end_y
-  if { [string match north_* $region] } {
-    set root_y $north_root_y
-    set root_net $trunk_net
-    set step -1
-  } else {
-    set root_y $south_root_y
-    set root_net $descent_net
-    set step 1
-  }
-  set branch [place_clock_cell $block $trunk_master clock_branch_buffer_$region $pin_x [expr { $root_y + $step * (1 + $branch_index) * $row_height }]]
-  [$branch findITerm A] connect $root_net
-  lappend clock_cells $branch
-  incr branch_index
-
-  # repeaters along the branch's path, down or up the pin's column and
-  # then across to the region's centre
-  set rise [expr { abs($end_y - $root_y) }]
-  set path_length [expr { $rise + abs($end_x - $pin_x) }]
-  set stages [expr { max(1, int(ceil(double($path_length) / $repeat_reach))) }]
-  set driver $branch
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set along [expr { $path_length * $stage / $stages }]
-    if { $along <= $rise } {
-      set x $pin_x
-      set y [expr { $root_y + ($end_y > $root_y ? $along : -$along) }]
-    } else {
-      set x [expr { $pin_x + ($end_x > $pin_x ? 1 : -1) * ($along - $rise) }]
-      set y $end_y
-    }
-    set net [clock_net_create $block clock_branch_${region}_$stage]
+dict for {tree sinks} $ungated {
+  foreach part [bisect_load $sinks $::env(CLOCK_DRIVER_LOAD)] {
+    lassign [centroid $part] x y
+    set driver [place_clock_cell $block $driver_master clock_driver_$driver_index $x $y]
+    [$driver findITerm A] connect $clock_net
+    set net [clock_net_create $block clock_driven_$driver_index]
     [$driver findITerm X] connect $net
-    lappend held_nets $net
-    set driver [place_clock_cell $block $trunk_master clock_repeater_buffer_${region}_$stage $x $y]
-    [$driver findITerm A] connect $net
-    lappend clock_cells $driver
+    foreach sink $part {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    mark_direct $driver
+    incr driver_index
   }
-  set branch_net [clock_net_create $block clock_branch_$region]
-  [$driver findITerm X] connect $branch_net
-  lappend held_nets $branch_net
+}
+utl::info FLW 971 "$driver_index drivers for ungated registers"
 
-  # the branch ends in the region's tap, below which the tree builder builds
-  set tap [place_clock_cell $block $trunk_master clock_tap_buffer_$region $end_x $end_y]
-  [$tap findITerm A] connect $branch_net
-  lappend clock_cells $tap
-  set tap_net [clock_net_create $block clock_tap_$region]
-  [$tap findITerm X] connect $tap_net
-  foreach load $drivers {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $tap_net
-  }
-  utl::info FLW 972 "branch $region: $stages stages to [expr { $end_x / $dbu }] [expr { $end_y / $dbu }] um, [llength $drivers] drivers"
+# the loads of the drawn tree: every gate, driver and SRAM clock pin
+set tree_loads [dict create]
+foreach sink [located [clock_loads $clock_net]] {
+  lassign $sink iterm x y
+  dict lappend tree_loads [sink_tree $x $y] $sink
 }
 
-# double width and spacing on the trunk and branches, which stay as drawn
+# each group of loads within CLOCK_LAST_STAGE_SPAN gets a last drawn stage
+# at its centre
+set last_index 0
+set last_stages [dict create]
+set last_cells {}
+set last_nets {}
+dict for {tree loads} $tree_loads {
+  foreach part [bisect $loads $::env(CLOCK_LAST_STAGE_LOADS) [expr { round($::env(CLOCK_LAST_STAGE_SPAN) * $dbu) }]] {
+    lassign [centroid $part] x y
+    set stage [place_clock_cell $block $stage_master clock_last_stage_$last_index $x $y]
+    set net [clock_net_create $block clock_last_$last_index]
+    [$stage findITerm Y] connect $net
+    foreach load $part {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    lassign [cell_centre $stage] x y
+    dict lappend last_stages $tree [list [$stage findITerm A] $x $y]
+    lappend last_cells $stage
+    lappend last_nets $net
+    incr last_index
+  }
+}
+utl::info FLW 972 "$last_index last drawn stages"
+
+# drawn stages above them, each driving at most CLOCK_STAGE_FANOUT stages
+# and CLOCK_STAGE_LOAD of pins and double-width wire; a set far from its
+# driver is reached by a stage on the way, a set near it is cut in four
+set ::stage_index 0
+set ::drawn_nets {}
+set ::drawn_cells {}
+set ::wire_cap [expr { $::env(CLOCK_STAGE_WIRE_CAP) / $dbu }]
+
+proc distance { x0 y0 x1 y1 } {
+  return [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+}
+
+# the point at a distance along a path from x0 y0, across and then up or
+# down
+proc along { x0 y0 x1 y1 reach } {
+  set across [expr { abs($x1 - $x0) }]
+  if { $reach <= $across } {
+    return [list [expr { round($x0 + ($x1 > $x0 ? 1 : -1) * $reach) }] $y0]
+  }
+  set rise [expr { min($reach - $across, abs($y1 - $y0)) }]
+  return [list $x1 [expr { round($y0 + ($y1 > $y0 ? 1 : -1) * $rise) }]]
+}
+
+proc stage_load { x y nodes } {
+  set wire 0
+  foreach node $nodes {
+    set wire [expr { $wire + [distance $x $y [lindex $node 1] [lindex $node 2]] }]
+  }
+  return [expr { $wire * $::wire_cap + [llength $nodes] * $::env(CLOCK_STAGE_PIN_CAP) }]
+}
+
+proc quarter { nodes } {
+  if { [llength $nodes] <= 4 } {
+    return [lmap node $nodes { list $node }]
+  }
+  set parts {}
+  foreach half [bisect $nodes [expr { ([llength $nodes] + 1) / 2 }] 1e12] {
+    lappend parts {*}[bisect $half [expr { ([llength $half] + 1) / 2 }] 1e12]
+  }
+  return $parts
+}
+
+proc new_stage { x y } {
+  set block [ord::get_db_block]
+  set stage [place_clock_cell $block [[ord::get_db] findMaster $::env(CLOCK_STAGE_CELL)] \
+    clock_stage_$::stage_index $x $y]
+  incr ::stage_index
+  lappend ::drawn_cells $stage
+  return $stage
+}
+
+proc grow { stage nodes depth } {
+  set block [ord::get_db_block]
+  if { $depth > 40 } {
+    utl::error FLW 979 "drawn tree below [$stage getName] did not close"
+  }
+  lassign [cell_centre $stage] x y
+  set net [clock_net_create $block clock_drawn_[string range [$stage getName] 12 end]]
+  [$stage findITerm Y] connect $net
+  lappend ::drawn_nets $net
+  if { [llength $nodes] <= $::env(CLOCK_STAGE_FANOUT) && [stage_load $x $y $nodes] <= $::env(CLOCK_STAGE_LOAD) } {
+    foreach node $nodes {
+      [lindex $node 0] connect $net
+    }
+    return
+  }
+
+  lassign [centroid $nodes] centre_x centre_y
+  set xs [lmap node $nodes { lindex $node 1 }]
+  set ys [lmap node $nodes { lindex $node 2 }]
+  set span [expr { max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) }]
+  if { [distance $x $y $centre_x $centre_y] > $span } {
+    set parts [list $nodes]
+  } else {
+    set parts [quarter $nodes]
+  }
+
+  # each part is reached as far as the stage's load allows, the near ones
+  # to their centres and the far ones by an equal share of the rest
+  set anchors {}
+  set reaches {}
+  foreach part $parts {
+    lassign [clear_of_macros $block {*}[centroid $part]] anchor_x anchor_y
+    lappend anchors [list $anchor_x $anchor_y]
+    lappend reaches [distance $x $y $anchor_x $anchor_y]
+  }
+  set budget [expr { ($::env(CLOCK_STAGE_LOAD) - [llength $parts] * $::env(CLOCK_STAGE_PIN_CAP)) / $::wire_cap }]
+  set share $budget
+  set open [llength $parts]
+  foreach reach [lsort -real $reaches] {
+    if { $reach <= $share / $open } {
+      set share [expr { $share - $reach }]
+      incr open -1
+    } else {
+      break
+    }
+  }
+  set cap [expr { $open > 0 ? $share / $open : 1e12 }]
+  foreach part $parts anchor $anchors distance $reaches {
+    lassign $anchor anchor_x anchor_y
+    if { [llength $part] == 1 && $distance <= $cap } {
+      [lindex $part 0 0] connect $net
+      continue
+    }
+    set child [new_stage {*}[along $x $y $anchor_x $anchor_y [expr { min($distance, $cap) }]]]
+    [$child findITerm A] connect $net
+    grow $child $part [expr { $depth + 1 }]
+  }
+}
+
+# the top: a stage at the pin for the north region, and one that drives the
+# trunk down the channel that the pin stands above to the root over row B,
+# whose stages below row B start the central channel, the east strip and
+# row A
+set top_y [expr { [$core yMax] - $row_height }]
+set north_stage [new_stage $pin_x $top_y]
+set trunk_stage [new_stage $pin_x [expr { $top_y - $row_height }]]
+foreach stage [list $north_stage $trunk_stage] {
+  [$stage findITerm A] connect $clock_net
+}
+set root [new_stage $pin_x [expr { $::clock_region(row_b_top) + $row_height }]]
+set trunk_net [clock_net_create $block clock_drawn_trunk]
+[$trunk_stage findITerm Y] connect $trunk_net
+[$root findITerm A] connect $trunk_net
+lappend ::drawn_nets $trunk_net
+
+set channel_y [expr { [lindex $row_b 0] - $halo - $row_height }]
+set south_y [expr { [lindex $row_a 0] - $halo - $row_height }]
+set root_net [clock_net_create $block clock_drawn_root]
+[$root findITerm Y] connect $root_net
+lappend ::drawn_nets $root_net
+foreach tree {west east south} {
+  if { ![dict exists $last_stages $tree] } {
+    continue
+  }
+  set start [new_stage $pin_x $channel_y]
+  [$start findITerm A] connect $root_net
+  if { $tree == "south" } {
+    set descent_net [clock_net_create $block clock_drawn_descent]
+    [$start findITerm Y] connect $descent_net
+    lappend ::drawn_nets $descent_net
+    set start [new_stage $pin_x $south_y]
+    [$start findITerm A] connect $descent_net
+  }
+  grow $start [dict get $last_stages $tree] 0
+}
+grow $north_stage [dict get $last_stages north] 0
+
+# every path from the pin to a gate, driver or SRAM pin passes an even number
+# of inverters: a last stage behind an odd count takes one more stage
+proc stage_depth { inst } {
+  set depth 0
+  while { 1 } {
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return $depth
+    }
+    incr depth
+    set net [$input getNet]
+    if { $net == "NULL" || [$net getName] == "smp_clk" } {
+      return $depth
+    }
+    set inst [[$net getFirstOutput] getInst]
+  }
+}
+set parity_fixes 0
+foreach inst $last_cells {
+  if { [stage_depth $inst] % 2 == 0 } {
+    continue
+  }
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  lassign [cell_centre $inst] x y
+  set extra [place_clock_cell $block $stage_master clock_parity_stage_$parity_fixes $x $y]
+  set net [clock_net_create $block clock_parity_$parity_fixes]
+  $input disconnect
+  [$extra findITerm A] connect $feed
+  [$extra findITerm Y] connect $net
+  $input connect $net
+  lappend ::drawn_cells $extra
+  lappend ::drawn_nets $net
+  incr parity_fixes
+}
+utl::info FLW 973 "$::stage_index drawn stages above the last ones, $parity_fixes parity stages"
+
+# double width and spacing on the drawn nets, which stay as drawn
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $held_nets {
+foreach net $::drawn_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-foreach inst $clock_cells {
+foreach inst [concat $::drawn_cells $last_cells] {
   set_dont_touch [$inst getName]
 }
-set_dont_touch [lmap net $held_nets { $net getName }]
+set_dont_touch [lmap net [concat $::drawn_nets $last_nets] { $net getName }]
 
 # the split gates' enables now run to every copy
 estimate_parasitics -placement

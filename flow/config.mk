@@ -70,26 +70,39 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/before_legalize.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_legalize.tcl
 
-# clock tree: gates split by location and a buffer in place of a gate for
-# each group of ungated registers, then a drawn trunk with one branch to a
-# tap per sink region, from the smp_clk pin for the north and from a root
-# over the row B channel for the rest; the tree builder builds only below
-# the taps
+# clock tree: gates split by location, a driver in place of a gate for each
+# group of ungated registers, and a drawn tree of inverters from the smp_clk
+# pin down to them and to the SRAM clock pins
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/clock_structure.tcl
-export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_GROUP_CELL = sky130_fd_sc_hd__clkbuf_8
-export CLOCK_GROUP_SINKS = 100
-export CLOCK_GROUP_SPAN = 400
-export CLOCK_REPEAT_DISTANCE = 1000
+export CLOCK_STAGE_CELL = sky130_fd_sc_hd__clkinv_16
+# input pin (pF) at ss, and double-width met3 or met4 at the maximum RC (pF/um)
+export CLOCK_STAGE_PIN_CAP = 0.0383
+export CLOCK_STAGE_WIRE_CAP = 0.00025
+export CLOCK_STAGE_LOAD = 0.3
+export CLOCK_STAGE_FANOUT = 4
+export CLOCK_LAST_STAGE_LOADS = 12
+export CLOCK_LAST_STAGE_SPAN = 300
+# gate copies with a builder level below them
+export CLOCK_GROUP_SINKS = 48
+export CLOCK_GROUP_SPAN = 250
+# loads that keep clock-pin slew within 150 ps at typical after the routed
+# wire: gates in row A, the south strip and the east strip, and every driver
+export CLOCK_DIRECT_GATE_LOAD = 0.04
+export CLOCK_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_DRIVER_LOAD = 0.11
+# estimate of a directly driven net: register clock pin (pF), and leaf wire
+# at the maximum RC (pF/um), which the routed nets of the first trials read
+export CLOCK_SINK_PIN_CAP = 0.0018
+export CLOCK_LEAF_WIRE_CAP = 0.00022
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_nets.tcl
 # no skew is spent on data paths: the tree delayed SRAM write clocks on
 # purpose and reached 4.2 ns of insertion delay against the limit of 3.5
 export CTS_TREE_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
 	-max_skew 0.2 -max_slew 0.25 -sink_clustering_size 40 -sink_clustering_max_diameter 250 -useful_skew 0 -no_gate_clones
 export CLOCK_LEAF_SLEW = 0.18
-# taps and drivers are balanced by delay cells, each the largest whose
-# delay at ss (ns, as measured ahead of a tap or a driver) fits the gap
-export CLOCK_BALANCE_TOLERANCE = 0.1
+# gates, drivers and SRAM clock pins are balanced by delay cells, each the
+# largest whose delay at ss (ns, as measured ahead of a light load) fits the gap
+export CLOCK_BALANCE_TOLERANCE = 0.2
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 1.0 sky130_fd_sc_hd__clkdlybuf4s25_1 0.56 \
 	sky130_fd_sc_hd__clkdlybuf4s15_1 0.47 sky130_fd_sc_hd__clkbuf_2 0.28
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -100,7 +100,7 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
 $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_structure.tcl flow/clock_balance.tcl,\
-	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_TRUNK_CELL CLOCK_GROUP_CELL CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_REPEAT_DISTANCE,\
+	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_STAGE_CELL CLOCK_STAGE_PIN_CAP CLOCK_STAGE_LOAD CLOCK_STAGE_FANOUT CLOCK_STAGE_WIRE_CAP CLOCK_LAST_STAGE_LOADS CLOCK_LAST_STAGE_SPAN CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_DIRECT_GATE_LOAD CLOCK_DRIVER_CELL CLOCK_DRIVER_LOAD CLOCK_SINK_PIN_CAP CLOCK_LEAF_WIRE_CAP,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
@@ -213,33 +213,50 @@ $(PNR)/placed.png: $(PNR)/placed.def flow/placed_image.py
 # insertion delay and skew of the routed tree at ss with the maximum RC
 # rules that sign-off takes at that corner, against the targets
 # of 3.3 ns and 0.45 ns, which keep margin on the specification's 3.5 ns
-# and 0.6 ns for the ECO on a frozen tree
+# and 0.6 ns for the ECO on a frozen tree, and the drawn stages against
+# their load, their fanout of drawn stages and the loads of a last stage
 CLOCK_MAX_LATENCY ?= 3.3
 CLOCK_MAX_SKEW ?= 0.45
+CLOCK_MAX_STAGE_LOAD ?= 0.3
+CLOCK_MAX_STAGE_FANOUT ?= 4
+CLOCK_MAX_LAST_STAGE_LOADS ?= 12
+CLOCK_LIMITS := $(CLOCK_MAX_LATENCY) $(CLOCK_MAX_SKEW) $(CLOCK_MAX_STAGE_LOAD) $(CLOCK_MAX_STAGE_FANOUT) $(CLOCK_MAX_LAST_STAGE_LOADS)
 PNR_CLOCK_CHECK = CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(1) CHECK_SDC=$(PNR_SDC) \
 	CHECK_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-	CHECK_MAX_LATENCY=$(2) CHECK_MAX_SKEW=$(3) $(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
+	CHECK_MAX_LATENCY=$(word 1,$(2)) CHECK_MAX_SKEW=$(word 2,$(2)) CHECK_STAGE_LOAD=$(word 3,$(2)) \
+	CHECK_STAGE_FANOUT=$(word 4,$(2)) CHECK_LAST_STAGE_LOADS=$(word 5,$(2)) \
+	$(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
 
 # the same figures for the built tree before routing, on estimated wires
 .PHONY: clock-levels
 clock-levels: $(PNR)/4_cts.odb
 	CHECK_PLACED=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
-	  $(call PNR_CLOCK_CHECK,$<,$(CLOCK_MAX_LATENCY),$(CLOCK_MAX_SKEW)) > $(PNR)/logs/clock_levels.log 2>&1; \
+	  $(call PNR_CLOCK_CHECK,$<,$(CLOCK_LIMITS)) > $(PNR)/logs/clock_levels.log 2>&1; \
 	  status=$$?; grep -v '^read \|generated-by\|^\[INFO' $(PNR)/logs/clock_levels.log; exit $$status
 
 .PHONY: check-clock check-clock-fails
 check-clock: $(PNR)/6_final.odb
-	$(call PNR_CLOCK_CHECK,$<,$(CLOCK_MAX_LATENCY),$(CLOCK_MAX_SKEW)) > $(PNR)/logs/clock_check.log 2>&1; \
+	$(call PNR_CLOCK_CHECK,$<,$(CLOCK_LIMITS)) > $(PNR)/logs/clock_check.log 2>&1; \
 	  status=$$?; grep -v '^read \|generated-by\|^\[INFO' $(PNR)/logs/clock_check.log; exit $$status
 
-# the same check with limits below what the tree reaches must fail on both
+# the same check must fail with limits below what the tree reaches, on each
+# rule, and with the limits on a copy of the layout with one parity stage
+# taken out, whose wires are estimated, since extraction stops on the open
+# net that the copy leaves
 check-clock-fails: $(PNR)/6_final.odb
-	if $(call PNR_CLOCK_CHECK,$<,1.0,0.01) > $(PNR)/logs/clock_check_tight.log 2>&1; then \
+	if $(call PNR_CLOCK_CHECK,$<,1.0 0.01 0.1 1 2) > $(PNR)/logs/clock_check_tight.log 2>&1; then \
 	  echo "check-clock passed a tree over its limits"; exit 1; fi
-	@for rule in 'smp_clk insertion delay' 'smp_clk skew'; do \
+	@for rule in 'smp_clk insertion delay' 'smp_clk skew' 'clock_.* pF, over 0.100' \
+	  'clock_.* drawn stages, over 1' 'clock_last_stage_.* loads, over 2'; do \
 	  grep -q "^FAIL: $$rule" $(PNR)/logs/clock_check_tight.log || { echo "check-clock missed: $$rule"; exit 1; }; \
 	done
-	@echo "check-clock failed the tightened limits on each rule"
+	CHECK_DB=$< CHECK_BAD_DB=$(PNR)/clock_parity_bad.odb $(PNR_LAYPNR) -no_init -exit checks/clock_parity_bad.tcl \
+	  > $(PNR)/logs/clock_parity_bad.log 2>&1
+	if CHECK_PLACED=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	  $(call PNR_CLOCK_CHECK,$(PNR)/clock_parity_bad.odb,$(CLOCK_LIMITS)) > $(PNR)/logs/clock_check_parity.log 2>&1; then \
+	  echo "check-clock passed a tree with an odd count of inverters"; exit 1; fi
+	@grep -q "^FAIL: [0-9]* smp_clk sinks are behind an odd number of inverters" $(PNR)/logs/clock_check_parity.log
+	@echo "check-clock failed the tightened limits on each rule, and the tree with a parity stage taken out"
 
 # picture of the routed design, with the clock nets drawn over the wiring
 routed-image: $(PNR)/routed.png
@@ -247,5 +264,5 @@ $(PNR)/routed.png: $(PNR)/final.def flow/routed_image.py
 	IMAGE_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(addprefix $(PNR_ABS)/lef/,$(PNR_SRAM_LEFS))" \
-	  IMAGE_CLOCK_NETS="clknet_ reg_clk" IMAGE_TRUNK_NETS="clock_trunk_ clock_branch_ smp_clk" \
+	  IMAGE_CLOCK_NETS="clknet_ reg_clk" IMAGE_TRUNK_NETS="clock_drawn_ clock_last_ clock_parity_ smp_clk" \
 	  IMAGE_DEF=$(PNR)/final.def IMAGE_FILE=$(abspath $@) $(PYTHON_EXE) flow/routed_image.py > $(PNR)/logs/routed_image.log 2>&1

@@ -66,7 +66,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Hold repair made some tracking output buffers delay cells, which the north revision then
+# could not size up to drive the north edge. They are held, so that a hold buffer goes ahead
+# of them instead.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set kept [kept_port_buffers]
+set_dont_touch $kept
 repair_timing_helper
+unset_dont_touch $kept
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -109,6 +109,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export CLOCKED_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.12
+export KEPT_PORT_BUFFERS = trk_handoff*
 
 # routing: antennas are repaired after global routing with a margin, and the
 # routed database may take a last repair before the final report
@@ -132,3 +133,4 @@ export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_16
 export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8
 export ECO_CLOCK_TRIM_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.1

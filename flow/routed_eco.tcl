@@ -188,8 +188,18 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set trimmed [balance_inputs [clock_driver_inputs] 1 0 $::env(ECO_CLOCK_TRIM_MARGIN)]
 utl::info FLW 976 "$trimmed delay cells ahead of clock drivers on the extracted wires"
 
-if { $setup_before < 0 || $hold_before < 0 } {
+# Sign-off read the hold of the tracking sample inputs at ff up to 0.08 ns below this session,
+# which measures the port budgets from another register near the mean arrival, so hold is
+# repaired here up to ECO_HOLD_MARGIN
+set hold_now [worst_slack -min]
+if { $setup_before < 0 || $hold_now < $::env(ECO_HOLD_MARGIN) } {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  set kept [kept_port_buffers]
+  set_dont_touch $kept
+  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   repair_timing_helper
+  unset_dont_touch $kept
+  utl::info FLW 977 [format "routed: hold %.3f ns after repair, from %.3f ns" [worst_slack -min] $hold_now]
 }
 source [file join [file dirname [info script]] before_legalize.tcl]
 detailed_placement

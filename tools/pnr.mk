@@ -104,14 +104,14 @@ $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
-$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/after_clock_tree.tcl,\
-	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN,do-4_1_cts do-4_cts))
+$(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/after_clock_tree.tcl flow/port_buffers.tcl,\
+	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN KEPT_PORT_BUFFERS,do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
 	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/clock_balance.tcl flow/before_legalize.tcl,\
+$(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/clock_balance.tcl flow/before_legalize.tcl flow/port_buffers.tcl,\
 	POST_DENSITY_FILL_TCL ECO_FILL_CELLS ECO_RC_SLOW ECO_RC_FAST ECO_VIA_OHMS ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_HOLD_MARGIN KEPT_PORT_BUFFERS HOLD_SLACK_MARGIN MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb

@@ -133,4 +133,6 @@ export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_16
 export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8
 export ECO_CLOCK_TRIM_MARGIN = 0.15
+export ECO_HOLD_REGISTERS = u_track_port.*
 export ECO_HOLD_MARGIN = 0.1
+export ECO_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd1_1

@@ -188,19 +188,36 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set trimmed [balance_inputs [clock_driver_inputs] 1 0 $::env(ECO_CLOCK_TRIM_MARGIN)]
 utl::info FLW 976 "$trimmed delay cells ahead of clock drivers on the extracted wires"
 
-# Sign-off read the hold of the tracking sample inputs at ff up to 0.08 ns below this session,
-# which measures the port budgets from another register near the mean arrival, so hold is
-# repaired here up to ECO_HOLD_MARGIN
-set hold_now [worst_slack -min]
-if { $setup_before < 0 || $hold_now < $::env(ECO_HOLD_MARGIN) } {
+if { $setup_before < 0 || $hold_before < 0 } {
   source [file join [file dirname [info script]] port_buffers.tcl]
   set kept [kept_port_buffers]
   set_dont_touch $kept
-  set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   repair_timing_helper
   unset_dont_touch $kept
-  utl::info FLW 977 [format "routed: hold %.3f ns after repair, from %.3f ns" [worst_slack -min] $hold_now]
 }
+
+# The tracking port registers take a delay cell ahead of their data input where hold is below
+# ECO_HOLD_MARGIN: sign-off read trk_sample[7] at ff 0.08 ns below this session, because it
+# measures the port budgets from another register near the mean arrival.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set held_inputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set data [$inst findITerm D]
+  if { ![string match $::env(ECO_HOLD_REGISTERS) [$inst getName]] || $data == "NULL" || [$data getNet] == "NULL" } {
+    continue
+  }
+  set slack [get_property [get_pins [$data getName]] slack_min]
+  if { ![string is double -strict $slack] || $slack >= $::env(ECO_HOLD_MARGIN) } {
+    continue
+  }
+  lassign [$data getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list [$data getName]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name input_hold -net_name input_hold
+  incr held_inputs
+}
+utl::info FLW 977 "$held_inputs tracking port registers behind a delay cell for hold"
+
 source [file join [file dirname [info script]] before_legalize.tcl]
 detailed_placement
 global_route -end_incremental

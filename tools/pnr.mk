@@ -111,7 +111,7 @@ $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.t
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/clock_balance.tcl flow/before_legalize.tcl flow/port_buffers.tcl,\
 	POST_DENSITY_FILL_TCL ECO_FILL_CELLS ECO_RC_SLOW ECO_RC_FAST ECO_VIA_OHMS ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_HOLD_MARGIN KEPT_PORT_BUFFERS HOLD_SLACK_MARGIN MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_HOLD_REGISTERS ECO_HOLD_MARGIN ECO_HOLD_CELL KEPT_PORT_BUFFERS MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb

@@ -5,7 +5,9 @@ The implementation plan was reviewed before design work, against the requirement
 reviewers who had no part in it (R1 to R9). A second reading of the plan against the requirements,
 after the first layout, gave R10 to R14; nothing was run for it. A reading of the plan's section on
 closure and the north revision, against the requirements and the landed layout, gave C1 to C4.
-Each finding came with a failing case. The plan and this specification were corrected for each.
+A reading of the plan's section on the fourth clock structure, against the requirements, the
+Liberty tables of the ss and typical corners, the run records and the flow's clock scripts, gave
+D1 to D4. Each finding came with a failing case. The plan and this specification were corrected for each.
 The table records the findings, their fixes, and the test or run that covers each. A test named
 here that has not passed yet stands in the pending list.
 
@@ -174,8 +176,9 @@ here that has not passed yet stands in the pending list.
      - ``make clock-levels`` on the built tree and ``make check-clock`` on the routed layout with
        sign-off's maximum RC: 3.349 to 3.713 ns with 0.364 ns of skew. The skew limit and target
        are met. The insertion delay misses the specification's 3.5 ns and the 3.3 ns target after
-       23 trials of three structures, and stands in the pending list. Faster trees of small taps
-       (3.358 ns) failed sign-off's slew limit at the taps (run ``signoff-closure``).
+       23 trials of three structures, and stood in the pending list. Faster trees of small taps
+       (3.358 ns) failed sign-off's slew limit at the taps (run ``signoff-closure``). The fourth
+       structure (D1 to D4) meets it: 2.697 to 3.016 ns (run ``clock-tree-inverting``).
    * - C2
      - Taps matched in length are not matched in delay. A lane tap needs more levels below it
        than a tap of ungated registers or of SRAM clock pins, so sink arrivals would spread by
@@ -225,3 +228,48 @@ here that has not passed yet stands in the pending list.
        (run ``scan-enable-timing``). Both pass. After the change 15,497 scan-enable pins are
        timed, the worst at +10.51 ns setup (ss) and +1.35 ns hold (ff), and the shift mode's
        1,249 crossings have no unlisted one.
+   * - D1
+     - The first budget of the inverting tree read ``clkinv_16`` at 0.2 ns of input slew, where a
+       stage driving 0.3 pF gives the next about 0.31 ns, and put repeaters 1.2 mm apart. The far
+       route to the south end of the east strip needs six inverters, so pin to gate came to 1.9
+       to 2.3 ns against the 1.65 ns budgeted.
+     - high
+     - The levels are restated from a stage count at 0.31 ns of input slew. No drawn stage drives
+       more than four drawn stages or 0.3 pF, so repeaters stand at most 1.05 mm apart. Gates and
+       drivers of the latest groups drive their registers directly, and SRAM pins hang on last
+       stages. Early groups are padded.
+     - The per-level table of the routed tree against the budget, and the clock check on the
+       routed layout: pin to last stage 1.60 to 2.15 ns, gate or driver to register 0.40 to
+       0.42 ns where driven directly, insertion delay 2.697 to 3.016 ns with 0.319 ns of skew
+       (run ``clock-tree-inverting``).
+   * - D2
+     - A placed trial is judged on estimated wires. Trial 8 of the drawn tree read 3.222 ns placed
+       and 3.358 ns routed with the maximum RC, so a placed trial at 3.3 ns could miss once
+       routed.
+     - medium
+     - A trial is judged on routed, extracted clock nets at the maximum RC, or on the placed
+       estimate less 0.14 ns.
+     - Every trial of the inverting tree that was kept was routed. The tree of d24f07f reads
+       2.681 to 3.011 ns placed and 2.697 to 3.016 ns routed, side by side in the run record
+       (run ``clock-tree-inverting``).
+   * - D3
+     - A clock gate sized to about 0.05 pF already gives 159 ps of rise slew at typical before any
+       routed wire, against sign-off's 150 ps at the register pin, and neither the routed repair
+       nor the north revision can split a gate's net.
+     - medium
+     - Loads of at most 0.04 pF on a gate copy and 0.11 pF on a ``clkbuf_16`` that drive their
+       registers directly, estimated with the leaf wire that the routed nets of the first trials
+       read (0.22 fF/um).
+     - The clock check on the extracted wires: 0.002 to 0.038 pF on 110 gate copies and 0.012 to
+       0.101 pF on 482 drivers (run ``clock-tree-inverting``). Trial 6, at 0.16 fF/um, read up
+       to 0.130 pF. Clock-pin slew at typical and sign-off's electrical check are in the whole
+       runs of ``runs/signoff_inverting.rst``.
+   * - D4
+     - The project's own equivalence run ran out of its 30 minutes on a netlist with gate copies
+       and drawn clock cells, and the inverting tree adds inverter pairs, so a check on the trial
+       netlist would not finish.
+     - medium
+     - The own run stays on the globally placed netlist, as in continuous integration, and the
+       sign-off command's equivalence check proves the trial's netlist and the final one.
+     - The sign-off command's equivalence check on the netlists of the tree stage of trial 6 and
+       of d24f07f, before routing (``--only equiv``, 6 of 6 items each), and in the whole runs.

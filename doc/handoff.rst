@@ -10,8 +10,8 @@ drivers of the tracking outputs.
 
 ``make views`` writes the views of each revision from its final routed database and merged GDS,
 then checks each of them in a fresh session. A ``README`` in each views folder lists the files.
-The figures below are from run ``views-both-revisions`` (``make views`` at commit 8372eb3, on the
-layouts built from commit 83082cb, whose layout sources are those of 39bf441).
+The figures below are from run ``views-inverting`` (``make views`` at commit d24f07f, on the
+layouts built from that commit with the inverting clock tree).
 
 ================  ==============================  =====================================  ======================
 revision          routed database and GDS         constraints                            views
@@ -142,25 +142,25 @@ group           figure             base                    north
 --------------  -----------------  ----------------------  ----------------------
 \               \                  ss      tt      ff      ss      tt      ff
 ==============  =================  ======  ======  ======  ======  ======  ======
-tracking out    clock-to-output    5.190   2.821   1.867   5.240   2.846   1.885
+tracking out    clock-to-output    4.087   2.271   1.544   4.142   2.297   1.560
                 (max)
-tracking out    clock-to-output    4.436   2.422   1.614   4.423   2.425   1.618
+tracking out    clock-to-output    3.430   1.933   1.331   3.469   1.952   1.342
                 (min)
-tracking in     setup              -1.907  -1.137  -0.796  -1.898  -1.131  -0.793
-tracking in     hold               3.149   1.770   1.210   3.149   1.769   1.209
-register out    clock-to-output    4.835   2.606   1.703   4.835   2.606   1.703
+tracking in     setup              -0.649  -0.532  -0.433  -0.641  -0.527  -0.430
+tracking in     hold               1.826   1.116   0.813   1.828   1.117   0.814
+register out    clock-to-output    4.849   2.633   1.731   4.849   2.633   1.731
                 (max)
-register out    clock-to-output    3.577   1.960   1.295   3.577   1.960   1.295
+register out    clock-to-output    3.504   1.931   1.283   3.504   1.931   1.283
                 (min)
-register in     setup              0.224   0.006   -0.031  0.224   0.006   -0.031
-register in     hold               1.268   0.768   0.542   1.268   0.768   0.542
+register in     setup              0.315   0.056   0.007   0.315   0.056   0.007
+register in     hold               1.216   0.743   0.529   1.216   0.743   0.529
 ==============  =================  ======  ======  ======  ======  ======  ======
 
 The tracking outputs are ``trk_handoff[63:0]`` and ``trk_handoff_valid``, the tracking inputs
 ``trk_sample[15:0]``, ``trk_sample_valid`` and ``trk_handoff_ready``. The register outputs are
 ``reg_rdata[31:0]`` and ``reg_ack``, the register inputs ``reg_req``, ``reg_write``,
 ``reg_addr[15:2]`` and ``reg_wdata[31:0]``. The north revision's tracking outputs are up to
-50 ps slower at ss, on their longer wires to the north edge. Its register port is unchanged.
+55 ps slower at ss, on their longer wires to the north edge. Its register port is unchanged.
 
 Clock insertion delay
 ---------------------
@@ -176,19 +176,17 @@ removed.
 ========  ======  =========  =========  =========
 revision  corner  min (ns)   max (ns)   mean (ns)
 ========  ======  =========  =========  =========
-base      ss      3.413      3.572      3.461
-base      tt      1.887      1.973      1.916
-base      ff      1.267      1.324      1.287
-north     ss      3.415      3.572      3.462
-north     tt      1.889      1.973      1.917
-north     ff      1.267      1.324      1.287
+base      ss      2.780      2.871      2.816
+base      tt      1.598      1.643      1.621
+base      ff      1.113      1.144      1.131
+north     ss      2.781      2.871      2.817
+north     tt      1.598      1.643      1.622
+north     ff      1.113      1.144      1.131
 ========  ======  =========  =========  =========
 
-The port budgets of the constraints are counted from the mean. The two revisions agree within
-2 ps, because the change holds every clock wire. Sign-off's own extraction of the same layouts
-gives a mean of 3.413 ns at ss (both revisions), 1.914 ns at tt and 1.288 ns at ff. The views'
-extraction reads about 8% more wire capacitance at ss, so at ss the figures above are 48 ps
-later than sign-off's, and at tt and ff they agree within 2 ps.
+The port budgets of the constraints are counted from the mean arrival over every register, and the
+tracking port registers are clocked within 0.07 ns of it at ss. The two revisions agree within
+1 ps, because the change holds every clock wire.
 
 Constraints
 -----------

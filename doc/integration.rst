@@ -140,23 +140,26 @@ revision's timing views differ from those of the first revision.
 Clocks
 ------
 
-``smp_clk`` enters on the north edge above the channel between B5 and B6. A ``clkbuf_16`` below
-the pin feeds the branches of the north region and a trunk that runs 950 um south down that
-channel to a root over the row B write channel, where the branches of the central channel, the
-east strip and row A start. Trunk and branches are ``clkbuf_16`` stages on a double-width,
-double-spacing rule, and each branch ends in one tap at the centre of its region, below which the
-tree builder drives the clock gates and group drivers. The twenty SRAM clock pins each have a
-driver of their own. No clock cell lies over a macro. ``reg_clk`` has a tree of its own. The
-figures below are measured by ``make check-clock`` at the slow corner with the maximum RC and
-derates off, over every sink, SRAM pins included (layout of commit 83082cb). The ``smp_clk``
-tree misses the specification's 3.5 ns by 0.21 ns, and the miss stands in the pending list:
+``smp_clk`` enters on the north edge above the channel between B5 and B6. The tree is drawn in
+``clkinv_16`` stages, each driving at most four stages and 0.3 pF. One stage at the pin feeds
+the north region, and a second drives a trunk down that channel to a root over row B, whose
+stages below row B feed the central channel, the east strip and row A. Every path passes an even
+number of inverters and ends in a last stage that drives up to twelve clock gates, drivers of
+ungated registers and SRAM clock pins. The drawn nets use a double-width, double-spacing rule
+on met3 and met4. No clock cell lies over a macro. ``reg_clk`` has a tree of its own. The figures
+below are measured by ``make check-clock`` at the slow corner with the maximum RC and derates
+off, over every sink, SRAM pins included (layout of commit d24f07f, run
+``clock-tree-inverting``):
 
 =============  ======  ==========================  =========  ======
 clock          sinks   insertion delay (ns)        skew (ns)  limit
 =============  ======  ==========================  =========  ======
-``smp_clk``    15,404  3.349 to 3.713              0.364      3.5 ns, 0.6 ns
-``reg_clk``    95      2.032 to 2.125              0.093      3.5 ns, 0.6 ns
+``smp_clk``    15,404  2.697 to 3.016              0.319      3.5 ns, 0.6 ns
+``reg_clk``    95      1.879 to 2.080              0.201      3.5 ns, 0.6 ns
 =============  ======  ==========================  =========  ======
+
+The mean ``smp_clk`` arrival is 2.835 ns, and the 118 tracking port registers are clocked from
+0.066 ns before it to 0.025 ns after it.
 
 The tracking bank's registers must be clocked at about the insertion delay of the tracking port
 registers, which the hand-off Liberty states as the clock-to-output and setup of the ``trk_*``

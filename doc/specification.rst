@@ -418,31 +418,37 @@ the register domain was tried and removed, because it could resolve a cycle apar
 synchronizer and leave a request untaken. The interface document states what a reset of one
 domain alone does.
 
-The ``smp_clk`` tree is drawn from the pin down to one tap a region, and the tree builder builds
-only below the taps. Clock gates are split by location into copies of at most 100 registers
-within 400 um, and each such group of ungated registers, and each SRAM clock pin, has a
-``clkbuf_8`` in place of a gate, so every sink lies one gate or driver below its tap's subtree. A
-``clkbuf_16`` at the pin feeds the north-west corner and the four quarters of the lane array, and
-a trunk down the B5 and B6 channel to a root over row B, which feeds the two halves of the
-central channel, the east strip and the two halves of row A. Branches of ``clkbuf_16`` with a
-repeater every 1,000 um end in a tap at the centre of their region. Taps, then gates and drivers,
-are balanced by delay cells on their measured arrival, once on the placement's wire estimate and
-once more on the routed wires. The figures below are taken from the routed tree at ss with the
-maximum RC and derates off, over the latest sink of each tap:
+The ``smp_clk`` tree is drawn in ``clkinv_16`` stages from the pin down to every clock gate,
+group driver and SRAM clock pin. Clock gates are split by location. In row A, the south strip and
+the east strip each copy drives its registers directly with at most 0.04 pF of load, and elsewhere
+a copy drives at most 48 registers within 250 um through one level of the tree builder. Every
+group of ungated registers has a ``clkbuf_16`` driver that drives it directly with at most
+0.11 pF. Gates, drivers and SRAM clock pins within 300 um, at most twelve, share a last drawn
+stage. Above the last stages, a stage at the pin feeds the north region and a second drives a
+trunk down the B5 and B6 channel to a root over row B, whose stages below row B start the
+central channel with the east strip and row A with the south strip. No drawn stage drives more
+than four drawn stages or 0.3 pF of pins and double-width wire, so repeaters stand at most about
+1 mm apart. Every path passes an even number of inverters, so every sink is clocked on the
+rising edge, and a last stage that would stand behind an odd count takes one more stage. Gates,
+drivers and SRAM pins are balanced by delay cells on their measured arrival, once on the
+placement's estimate and once more on the routed wires. The figures below are taken from the
+routed tree of commit d24f07f (run ``clock-tree-inverting``) at ss with the maximum RC and
+derates off, over the latest sink of each last stage that has no delay cell above it:
 
 ====================================================  ==============
 level                                                 ns
 ====================================================  ==============
-pin and trunk                                         0.31 to 0.74
-branch, repeaters and balancing delay                 0.74 to 1.95
-tap to gate or group driver                           0.55 to 1.77
-gate or group driver to register or SRAM clock pin    0.24 to 1.02
-insertion delay, every sink                           3.35 to 3.71
+pin to the last drawn stage (five or seven stages)    1.60 to 2.15
+last drawn stage to gate, driver or SRAM clock pin    0.12 to 0.58
+gate or driver to register, driving directly          0.40 to 0.42
+gate copy to register through one builder level       0.75 to 0.83
+insertion delay, every sink                           2.70 to 3.02
 ====================================================  ==============
 
-The insertion delay must not exceed 3.5 ns and the skew 0.6 ns. The tree was to be built for
-3.3 ns and 0.45 ns, so that a revision made on the routed layout with the tree frozen keeps
-margin. It meets the skew, and misses both insertion figures, which stand in the pending list.
+The insertion delay must not exceed 3.5 ns and the skew 0.6 ns. The tree is built for 3.3 ns
+and 0.45 ns, so that a revision made on the routed layout with the tree frozen keeps margin, and
+it meets both with 0.32 ns of skew. The tracking port registers are clocked within 0.07 ns of the
+mean arrival, which the port budgets count from.
 ``reg_clk`` has a tree of its own from the builder.
 
 Full scan uses sdfxtp and sdfrtp flops in 16 chains: 15 on ``smp_clk`` and one on ``reg_clk``.

@@ -177,9 +177,9 @@ budgeted together.
 
 The block's power is taken from the bench's sustained workload in two windows, because the lane
 array works only while a dwell records. Over the record, with samples at the full rate, it draws
-about 182 mW, of which 29 mW in the clock tree, and over the search about 151 mW. Both include the
+about 188 mW, of which 35 mW in the clock tree, and over the search about 157 mW. Both include the
 4 mW of each bank and 6 mW of each FFT buffer that the specification assumes, and the static drop
-is 0.05% of the supply in both (run ``signoff-closure``, estimates with typical SRAM views). The
+is 0.05% of the supply in both (run ``release-base-1.1``, estimates with typical SRAM views). The
 north revision draws the same within 0.01 mW.
 
 Test

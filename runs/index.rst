@@ -49,3 +49,8 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "signoff-north", "83082cb", "north revision, sign-off", "+0.527", "0", "+0.003 (ff)", "0", "0", "7,816,489 (core)", ":doc:`eco_north_trial`"
    "release-base", "83082cb", "sign-off, release bars", "+0.527", "0", "+0.002 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_closure`"
    "release-north", "83082cb", "north revision, sign-off, release bars", "+0.527", "0", "+0.003 (ff)", "0", "0", "7,816,489 (core)", ":doc:`eco_north_trial`"
+   "clock-tree-inverting", "d24f07f", "sign-off, partial (timing, electrical, clocks)", "+0.712", "0", "+0.068 (ff)", "0", "n/a", "n/a", ":doc:`clock_tree_inverting`"
+   "views-inverting", "d24f07f", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`signoff_inverting`"
+   "record-inverting", "d24f07f", "sign-off, partial, record renewed", "+0.712", "0", "+0.068 (ff)", "0", "n/a", "7,816,489 (core)", ":doc:`signoff_inverting`"
+   "release-base-1.1", "0f7bd92 (layout of d24f07f)", "sign-off, release bars", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"
+   "release-north-1.1", "0f7bd92 (layout of d24f07f)", "north revision, sign-off, release bars", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"

@@ -54,3 +54,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "record-inverting", "d24f07f", "sign-off, partial, record renewed", "+0.712", "0", "+0.068 (ff)", "0", "n/a", "7,816,489 (core)", ":doc:`signoff_inverting`"
    "release-base-1.1", "0f7bd92 (layout of d24f07f)", "sign-off, release bars", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"
    "release-north-1.1", "0f7bd92 (layout of d24f07f)", "north revision, sign-off, release bars", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"
+   "record-base-whole", "452522e (layout of d24f07f)", "sign-off, record renewed", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"

@@ -14,7 +14,15 @@ power and drop over the search window and the own checks (runs ``release-base-1.
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS quail_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Nothing stands in the pending list.
+Nothing stands in the pending list. A whole run of the base with ``--record`` was made
+afterwards on the same build (run ``record-base-whole``) and wrote the same figures to
+``runs/signoff.csv``::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS quail_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+No whole ``--record`` run of the north revision was made on this layout. Its record comes from
+the partial runs, and its whole run with the release bars compared it (21 of 21 items).
 
 Classes
 -------

@@ -30,7 +30,9 @@ both revisions, the sign-off command renewed `runs/signoff.csv` with `--record` 
 record-inverting), and `make signoff SIGNOFF_FLAGS=--release` at commit 0f7bd92, whose layout
 sources are those of d24f07f, ran each revision's whole sign-off with the release bars, the power
 and drop over the search window and the own checks (runs release-base-1.1 and
-release-north-1.1, `runs/signoff_inverting.rst`). The commits after d24f07f change documents,
+release-north-1.1, `runs/signoff_inverting.rst`). A whole run of the base with `--record` on the
+same build then wrote the same figures (`SIGNOFF PASS quail_acq: 29 passed`, run
+record-base-whole). The north revision's record comes from the partial runs. The commits after d24f07f change documents,
 records and the record of figures, not the design or the layout scripts. Runs are in
 `runs/index.rst`.
 

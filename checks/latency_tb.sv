@@ -98,8 +98,8 @@ module latency_tb;
   assign group_a_q[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_a_q;
   assign group_b_i[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_b_i;
   assign group_b_q[1] = dut.u_lane_array.g_group[LAST_GROUP].sample_group_b_q;
-  assign lane_enable[0] = dut.u_lane_array.g_lane[0].u_lane.pair_enable;
-  assign lane_enable[1] = dut.u_lane_array.g_lane[LAST].u_lane.pair_enable;
+  assign lane_enable[0] = dut.u_lane_array.g_group[0].pair_enable;
+  assign lane_enable[1] = dut.u_lane_array.g_group[LAST_GROUP].pair_enable;
   assign lane_operand[0] = {dut.u_lane_array.g_lane[0].u_lane.operand_i, dut.u_lane_array.g_lane[0].u_lane.operand_q};
   assign lane_operand[1] = {dut.u_lane_array.g_lane[LAST].u_lane.operand_i,
                             dut.u_lane_array.g_lane[LAST].u_lane.operand_q};

@@ -1,9 +1,8 @@
 module acq_lane (
-  input  logic        clk,
   input  logic        delay_clk,
+  input  logic        ring_clk,
   input  logic        shadow_clk,
 
-  input  logic        pair_enable,
   input  logic        pair_first,
   input  logic        pair_b,
   input  logic        pair_upper,
@@ -61,18 +60,16 @@ module acq_lane (
   assign sum_i = base_i + addend_i + {23'd0, chip};
   assign sum_q = base_q + addend_q + {23'd0, chip};
 
-  // accumulator ring
-  always_ff @(posedge clk) begin
-    if (pair_enable) begin
-      ring_i[0] <= ring_i[1];
-      ring_i[1] <= ring_i[2];
-      ring_i[2] <= ring_i[3];
-      ring_i[3] <= sum_i;
-      ring_q[0] <= ring_q[1];
-      ring_q[1] <= ring_q[2];
-      ring_q[2] <= ring_q[3];
-      ring_q[3] <= sum_q;
-    end
+  // accumulator ring, on its group's gated clock
+  always_ff @(posedge ring_clk) begin
+    ring_i[0] <= ring_i[1];
+    ring_i[1] <= ring_i[2];
+    ring_i[2] <= ring_i[3];
+    ring_i[3] <= sum_i;
+    ring_q[0] <= ring_q[1];
+    ring_q[1] <= ring_q[2];
+    ring_q[2] <= ring_q[3];
+    ring_q[3] <= sum_q;
   end
 
   // shadow ring and dump chain

@@ -87,7 +87,7 @@ module acq_lane_array #(
   // lane groups, edge 4
   logic [GROUPS-1:0]       group_delay_clk;
   logic [GROUPS-1:0]       group_shadow_clk;
-  logic [GROUPS-1:0]       group_pair_enable;
+  logic [GROUPS-1:0]       group_ring_clk;
   logic [GROUPS-1:0]       group_pair_first;
   logic [GROUPS-1:0]       group_pair_b;
   logic [GROUPS-1:0]       group_pair_upper;
@@ -142,7 +142,6 @@ module acq_lane_array #(
       end
     end
 
-    assign group_pair_enable[g] = pair_enable;
     assign group_pair_first[g] = sample_group_first;
     assign group_pair_b[g] = pair_b;
     assign group_pair_upper[g] = pair_upper;
@@ -155,6 +154,15 @@ module acq_lane_array #(
       .enable (sample_root_valid),
       .scan_en(scan_en),
       .gclk   (group_delay_clk[g])
+    );
+
+    // The ring runs only while its group adds a pair: its gate latches the registered enable in
+    // the low phase, so the ring takes the same edges that an enable on every flop gave it.
+    acq_clock_gate u_ring_gate (
+      .clk    (clk),
+      .enable (pair_enable),
+      .scan_en(scan_en),
+      .gclk   (group_ring_clk[g])
     );
 
     acq_clock_gate u_shadow_gate (
@@ -199,10 +207,9 @@ module acq_lane_array #(
     end
 
     acq_lane u_lane (
-      .clk          (clk),
       .delay_clk    (group_delay_clk[G]),
+      .ring_clk     (group_ring_clk[G]),
       .shadow_clk   (group_shadow_clk[G]),
-      .pair_enable  (group_pair_enable[G]),
       .pair_first   (group_pair_first[G]),
       .pair_b       (group_pair_b[G]),
       .pair_upper   (group_pair_upper[G]),

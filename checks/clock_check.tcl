@@ -201,6 +201,11 @@ set worst_fanout 0
 set worst_last 0
 set stages 0
 set direct [dict create]
+set direct_gate_load $::env(CHECK_DIRECT_GATE_LOAD)
+set ring_gates $::env(CHECK_RING_GATES)
+set ring_copies 0
+set delay_cells [dict create]
+set builder [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set inst_name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -246,6 +251,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   } elseif { [odb::dbBoolProperty_find $inst clock_direct] != "NULL" } {
     dict lappend direct $master_name $load
+    if { [string match *dlclkp* $master_name] && $load > $direct_gate_load } {
+      fail [format "%s drives its registers directly with %.3f pF, over %.3f pF" $inst_name $load $direct_gate_load]
+    }
+    if { [string match $ring_gates $inst_name] } {
+      incr ring_copies
+    }
+  } elseif { [string match *clkdlybuf* $master_name] || [string match clock_delay_buffer* $inst_name] || [string match clock_port_delay* $inst_name] } {
+    dict incr delay_cells $master_name
+  } elseif { [string match *__clkbuf_* $master_name] && [$net getSigType] == "CLOCK" } {
+    dict incr builder $master_name
   }
 }
 puts [format "drawn stages: %d, largest load %.3f pF, most drawn stages on one %d, most loads on a last stage %d" \
@@ -253,6 +268,16 @@ puts [format "drawn stages: %d, largest load %.3f pF, most drawn stages on one %
 dict for {master loads} $direct {
   puts [format "  %s driving registers directly: %d, load %.3f to %.3f pF" $master [llength $loads] \
     [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+}
+dict for {master count} $builder {
+  puts [format "  %s elsewhere in the clock trees: %d" $master $count]
+}
+dict for {master count} $delay_cells {
+  puts [format "  %s as clock delay cells: %d" $master $count]
+}
+puts [format "ring gate copies driving their registers directly: %d" $ring_copies]
+if { $ring_copies < $::env(CHECK_RING_COPIES) } {
+  fail "$ring_copies ring gate copies, under $::env(CHECK_RING_COPIES)"
 }
 
 # tracking port registers against the mean arrival, which the port budgets
@@ -275,6 +300,12 @@ set mean [expr { $total / $count }]
 set offsets [lmap arrival [dict values $port] { expr { $arrival - $mean } }]
 puts [format "smp_clk mean arrival %.3f ns; %d tracking port registers %+.3f to %+.3f ns from it" \
   $mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+foreach offset $offsets {
+  if { abs($offset) > $::env(CHECK_PORT_OFFSET) } {
+    fail [format "tracking port registers lie %+.3f ns from the mean arrival, over %.3f ns" $offset $::env(CHECK_PORT_OFFSET)]
+    break
+  }
+}
 
 if { $failures > 0 } {
   puts "clock check: $failures failures"

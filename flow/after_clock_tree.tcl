@@ -4,13 +4,6 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCKED_SDC)
 estimate_parasitics -placement
 
-# gates, drivers and SRAM clock pins are balanced by measured delay, each
-# early one behind delay cells
-source [file join [file dirname [info script]] clock_balance.tcl]
-set driver_inputs [clock_driver_inputs]
-set delayed_drivers [balance_inputs $driver_inputs 4 1 0.05]
-utl::info FLW 974 "delay cells: $delayed_drivers ahead of [llength $driver_inputs] gates, drivers and SRAM clock pins"
-
 # leaf drivers whose clock pins see more than CLOCK_LEAF_SLEW at ss take the
 # next larger size of their kind: sign-off allows 0.15 ns at typical, about
 # 0.55 of the figure at ss
@@ -26,7 +19,36 @@ proc next_size { master_name } {
   return ""
 }
 
+# the builder's leaves start at CLOCK_LEAF_START_CELL and, like the group
+# drivers, take the next size only while their clock pins need it
+set leaf_start [get_lib_cells */$::env(CLOCK_LEAF_START_CELL)]
+set leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if { ![string match *__clkbuf_* [[$inst getMaster] getName]] || [string match clock_* $name] } {
+    continue
+  }
+  set output [$inst findITerm X]
+  if { [$output getNet] == "NULL" } {
+    continue
+  }
+  set registers 0
+  foreach load [[$output getNet] getITerms] {
+    set master [[$load getInst] getMaster]
+    if { [$load isInputSignal] && [[$load getMTerm] getName] == "CLK" && ![string match *dlclkp* [$master getName]] } {
+      incr registers
+    }
+  }
+  if { $registers > 0 && [[$inst getMaster] getName] != $::env(CLOCK_LEAF_START_CELL) } {
+    replace_cell $name $leaf_start
+    incr leaves
+  }
+}
+utl::info FLW 963 "$leaves builder leaves set to $::env(CLOCK_LEAF_START_CELL)"
+estimate_parasitics -placement
+
 set resized 0
+for {set round 0} {$round < 3} {incr round} {
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -50,8 +72,19 @@ foreach net [[ord::get_db_block] getNets] {
     incr resized
   }
 }
+estimate_parasitics -placement
+}
 utl::info FLW 962 "$resized clock drivers sized up for the slew at their pins"
 estimate_parasitics -placement
+
+# the tree is balanced by measured delay: an early branch takes a delay cell
+# at its highest input whose sinks are all early
+source [file join [file dirname [info script]] clock_balance.tcl]
+set delayed_drivers [balance_tree 4 1 0.05 0.0]
+utl::info FLW 974 "delay cells: $delayed_drivers ahead of drawn stages, gates, drivers and SRAM clock pins"
+set port_delays [balance_ports $::env(CLOCK_PORT_REGISTERS) $::env(CLOCK_PORT_BAND) $::env(CLOCK_PORT_DELAY_CELLS)]
+estimate_parasitics -placement
+utl::info FLW 975 "$port_delays delay cells ahead of the tracking port registers' gates and drivers"
 
 # the tree keeps its cells as built: repair sizes every cell it may touch
 # for slack and area, and clock buffers would go with them

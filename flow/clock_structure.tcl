@@ -113,6 +113,23 @@ proc direct_drive { x y } {
   return [expr { $tree == "south" || ($tree == "east" && $x >= $bound(bank_east)) }]
 }
 
+# a sink's pin capacitance from the slow Liberty, or CLOCK_SINK_PIN_CAP
+# where the library has no figure
+proc sink_pin_cap { iterm } {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if { ![info exists ::sink_cap($key)] } {
+    set pins [get_lib_pins -quiet */$key]
+    set ::sink_cap($key) $::env(CLOCK_SINK_PIN_CAP)
+    if { [llength $pins] > 0 } {
+      set cap [get_property [lindex $pins 0] capacitance]
+      if { [string is double -strict $cap] && $cap > 0 } {
+        set ::sink_cap($key) $cap
+      }
+    }
+  }
+  return $::sink_cap($key)
+}
+
 # clock pin load of a part driven directly from its centre: pins and a
 # rectilinear Steiner estimate over the part's box
 proc part_load { sinks } {
@@ -123,7 +140,8 @@ proc part_load { sinks } {
   set height [expr { double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
   set count [llength $sinks]
   set wire [expr { 0.7 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + ($width + $height) / 2 }]
-  return [expr { $count * $::env(CLOCK_SINK_PIN_CAP) + $wire * $::env(CLOCK_LEAF_WIRE_CAP) }]
+  set pins [tcl::mathop::+ 0 {*}[lmap sink $sinks { sink_pin_cap [lindex $sink 0] }]]
+  return [expr { $pins + $wire * $::env(CLOCK_LEAF_WIRE_CAP) }]
 }
 
 proc bisect_load { sinks limit } {
@@ -145,7 +163,8 @@ proc mark_direct { inst } {
 
 # clock gates split by location, in parts of at most CLOCK_DIRECT_GATE_LOAD
 # where they drive their registers directly, and of CLOCK_GROUP_SINKS
-# within CLOCK_GROUP_SPAN elsewhere
+# within CLOCK_GROUP_SPAN elsewhere; the gates named in CLOCK_DIRECT_GATES
+# drive their registers directly wherever these stand
 set split_gates 0
 set direct_gates 0
 foreach iterm [clock_loads $clock_net] {
@@ -156,8 +175,14 @@ foreach iterm [clock_loads $clock_net] {
   set gated_net [[$gate findITerm GCLK] getNet]
   set near {}
   set far {}
+  set direct_gate 0
+  foreach pattern $::env(CLOCK_DIRECT_GATES) {
+    if { [string match $pattern [$gate getName]] } {
+      set direct_gate 1
+    }
+  }
   foreach sink [located [clock_loads $gated_net]] {
-    if { [direct_drive [lindex $sink 1] [lindex $sink 2]] } {
+    if { $direct_gate || [direct_drive [lindex $sink 1] [lindex $sink 2]] } {
       lappend far $sink
     } else {
       lappend near $sink
@@ -200,7 +225,8 @@ foreach iterm [clock_loads $clock_net] {
 utl::info FLW 970 "$split_gates clock gate copies placed beside their registers, $direct_gates driving them directly"
 
 # a driver in place of a gate for every group of ungated registers, loaded
-# like a gate that drives its registers directly
+# like a gate that drives its registers directly, and sized by the estimated
+# load from CLOCK_DRIVER_SIZES
 set driver_index 0
 set ungated [dict create]
 foreach sink [located [clock_loads $clock_net]] {
@@ -216,7 +242,15 @@ foreach sink [located [clock_loads $clock_net]] {
 dict for {tree sinks} $ungated {
   foreach part [bisect_load $sinks $::env(CLOCK_DRIVER_LOAD)] {
     lassign [centroid $part] x y
-    set driver [place_clock_cell $block $driver_master clock_driver_$driver_index $x $y]
+    set load [part_load $part]
+    set sized $driver_master
+    foreach {cell limit} $::env(CLOCK_DRIVER_SIZES) {
+      if { $load <= $limit } {
+        set sized [$db findMaster $cell]
+        break
+      }
+    }
+    set driver [place_clock_cell $block $sized clock_driver_$driver_index $x $y]
     [$driver findITerm A] connect $clock_net
     set net [clock_net_create $block clock_driven_$driver_index]
     [$driver findITerm X] connect $net
@@ -238,27 +272,52 @@ foreach sink [located [clock_loads $clock_net]] {
 }
 
 # each group of loads within CLOCK_LAST_STAGE_SPAN gets a last drawn stage
-# at its centre
+# at its centre; gates and drivers that drive their registers directly,
+# gates with a builder level below them and SRAM pins take last stages of
+# their own, so that a stage whose loads are all early takes its delay
+# once, ahead of the stage
+proc load_kind { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    return macro
+  }
+  if { [odb::dbBoolProperty_find $inst clock_direct] != "NULL" } {
+    return direct
+  }
+  return builder
+}
 set last_index 0
 set last_stages [dict create]
 set last_cells {}
 set last_nets {}
+set tree_parts {}
 dict for {tree loads} $tree_loads {
-  foreach part [bisect $loads $::env(CLOCK_LAST_STAGE_LOADS) [expr { round($::env(CLOCK_LAST_STAGE_SPAN) * $dbu) }]] {
-    lassign [centroid $part] x y
-    set stage [place_clock_cell $block $stage_master clock_last_stage_$last_index $x $y]
-    set net [clock_net_create $block clock_last_$last_index]
-    [$stage findITerm Y] connect $net
-    foreach load $part {
-      [lindex $load 0] disconnect
-      [lindex $load 0] connect $net
-    }
-    lassign [cell_centre $stage] x y
-    dict lappend last_stages $tree [list [$stage findITerm A] $x $y]
-    lappend last_cells $stage
-    lappend last_nets $net
-    incr last_index
+  set kinds [dict create]
+  foreach load $loads {
+    dict lappend kinds [load_kind [lindex $load 0]] $load
   }
+  dict for {kind kind_loads} $kinds {
+    foreach part [bisect $kind_loads $::env(CLOCK_LAST_STAGE_LOADS) \
+      [expr { round($::env(CLOCK_LAST_STAGE_SPAN) * $dbu) }]] {
+      lappend tree_parts [list $tree $part]
+    }
+  }
+}
+foreach tree_part $tree_parts {
+  lassign $tree_part tree part
+  lassign [centroid $part] x y
+  set stage [place_clock_cell $block $stage_master clock_last_stage_$last_index $x $y]
+  set net [clock_net_create $block clock_last_$last_index]
+  [$stage findITerm Y] connect $net
+  foreach load $part {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $net
+  }
+  lassign [cell_centre $stage] x y
+  dict lappend last_stages $tree [list [$stage findITerm A] $x $y]
+  lappend last_cells $stage
+  lappend last_nets $net
+  incr last_index
 }
 utl::info FLW 972 "$last_index last drawn stages"
 

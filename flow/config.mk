@@ -87,11 +87,17 @@ export CLOCK_GROUP_SINKS = 48
 export CLOCK_GROUP_SPAN = 250
 # loads that keep clock-pin slew within 150 ps at typical after the routed
 # wire: gates in row A, the south strip and the east strip, and every driver
-export CLOCK_DIRECT_GATE_LOAD = 0.04
+export CLOCK_DIRECT_GATE_LOAD = 0.038
+export CLOCK_DIRECT_GATES = *u_ring_gate*
 export CLOCK_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_DRIVER_LOAD = 0.11
-# estimate of a directly driven net: register clock pin (pF), and leaf wire
-# at the maximum RC (pF/um), which the routed nets of the first trials read
+# a driver takes the smallest size whose estimated load stays within the
+# figure (pF) that gives about 0.19 ns of slew at ss, under the routed
+# repair's 0.225 ns
+export CLOCK_DRIVER_SIZES = sky130_fd_sc_hd__clkbuf_4 0.03 sky130_fd_sc_hd__clkbuf_8 0.07
+# estimate of a directly driven net: each clock pin from the slow Liberty,
+# or CLOCK_SINK_PIN_CAP (pF) where it has none, and leaf wire at the maximum
+# RC (pF/um), which the routed nets of the first trials read
 export CLOCK_SINK_PIN_CAP = 0.0018
 export CLOCK_LEAF_WIRE_CAP = 0.00022
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_nets.tcl
@@ -100,11 +106,24 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_nets.tcl
 export CTS_TREE_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
 	-max_skew 0.2 -max_slew 0.25 -sink_clustering_size 40 -sink_clustering_max_diameter 250 -useful_skew 0 -no_gate_clones
 export CLOCK_LEAF_SLEW = 0.18
-# gates, drivers and SRAM clock pins are balanced by delay cells, each the
-# largest whose delay at ss (ns, as measured ahead of a light load) fits the gap
-export CLOCK_BALANCE_TOLERANCE = 0.2
+export CLOCK_LEAF_START_CELL = sky130_fd_sc_hd__clkbuf_4
+# an early branch takes a delay cell at its highest input whose sinks are all
+# early, the largest whose delay at ss fits the gap: ahead of a gate, driver
+# or SRAM pin as measured ahead of a light load, and ahead of a drawn stage
+# only cells that drive its 38 fF input within about 0.4 ns of slew, with
+# their delay at 45 fF from an input slew of 0.25 ns
+export CLOCK_BALANCE_TOLERANCE = 0.3
 export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 1.0 sky130_fd_sc_hd__clkdlybuf4s25_1 0.56 \
 	sky130_fd_sc_hd__clkdlybuf4s15_1 0.47 sky130_fd_sc_hd__clkbuf_2 0.28
+export CLOCK_STAGE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 1.2 sky130_fd_sc_hd__clkdlybuf4s25_2 0.79 \
+	sky130_fd_sc_hd__clkbuf_2 0.5 sky130_fd_sc_hd__clkbuf_8 0.37 sky130_fd_sc_hd__clkbuf_16 0.33
+# the tracking port registers' gates and drivers are brought within CLOCK_PORT_BAND of the
+# mean arrival, which the port budgets count from, by the cell whose delay at ss ahead of a
+# light load fits best
+export CLOCK_PORT_REGISTERS = u_track_port.*
+export CLOCK_PORT_BAND = 0.06
+export CLOCK_PORT_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_1 0.24 sky130_fd_sc_hd__clkbuf_2 0.27 \
+	sky130_fd_sc_hd__clkdlybuf4s15_1 0.44 sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export CLOCKED_SDC = $(SDC_FILE)

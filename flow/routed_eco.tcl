@@ -123,6 +123,21 @@ foreach leaf $slow_leaves {
     continue
   }
 
+  # drawn stages stay as drawn
+  if { [string match clock_*stage_* [$driver getName]] } {
+    utl::warn FLW 979 "[$driver getName] is a drawn stage and is not split"
+    continue
+  }
+
+  # a leaf driver below the largest size takes the next one instead of a split
+  if { [regexp {^(.*__clkbuf_)([0-9]+)$} [[$driver getMaster] getName] -> family size] && $size < 16 } {
+    set larger ${family}[expr { $size * 2 }]
+    unset_dont_touch [get_cells [$driver getName]]
+    replace_cell [get_cells [$driver getName]] [get_lib_cells */$larger]
+    utl::info FLW 978 "[$driver getName] sized up to $larger for its clock pins"
+    continue
+  }
+
   # sinks are halved across the longer side of their box
   set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
   set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
@@ -185,8 +200,10 @@ foreach leaf $slow_leaves {
 # leave ECO_CLOCK_TRIM_MARGIN of the gap, because the derated delay of a
 # cell on extracted wires runs above the figure it was chosen by
 source [file join [file dirname [info script]] clock_balance.tcl]
-set trimmed [balance_inputs [clock_driver_inputs] 1 0 $::env(ECO_CLOCK_TRIM_MARGIN)]
+set trimmed [balance_tree 1 0 $::env(ECO_CLOCK_TRIM_MARGIN) $::env(ECO_CLOCK_TRIM_MARGIN)]
 utl::info FLW 976 "$trimmed delay cells ahead of clock drivers on the extracted wires"
+set port_delays [balance_ports $::env(CLOCK_PORT_REGISTERS) $::env(CLOCK_PORT_BAND) $::env(CLOCK_PORT_DELAY_CELLS)]
+utl::info FLW 980 "$port_delays delay cells ahead of the tracking port registers' gates and drivers"
 
 if { $setup_before < 0 || $hold_before < 0 } {
   source [file join [file dirname [info script]] port_buffers.tcl]

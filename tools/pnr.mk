@@ -100,18 +100,18 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
 $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_structure.tcl flow/clock_balance.tcl,\
-	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_STAGE_CELL CLOCK_STAGE_PIN_CAP CLOCK_STAGE_LOAD CLOCK_STAGE_FANOUT CLOCK_STAGE_WIRE_CAP CLOCK_LAST_STAGE_LOADS CLOCK_LAST_STAGE_SPAN CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_DIRECT_GATE_LOAD CLOCK_DRIVER_CELL CLOCK_DRIVER_LOAD CLOCK_SINK_PIN_CAP CLOCK_LEAF_WIRE_CAP,\
+	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_STAGE_CELL CLOCK_STAGE_PIN_CAP CLOCK_STAGE_LOAD CLOCK_STAGE_FANOUT CLOCK_STAGE_WIRE_CAP CLOCK_LAST_STAGE_LOADS CLOCK_LAST_STAGE_SPAN CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_DIRECT_GATE_LOAD CLOCK_DIRECT_GATES CLOCK_DRIVER_CELL CLOCK_DRIVER_LOAD CLOCK_DRIVER_SIZES CLOCK_SINK_PIN_CAP CLOCK_LEAF_WIRE_CAP,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
 $(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/after_clock_tree.tcl flow/port_buffers.tcl,\
-	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN KEPT_PORT_BUFFERS,do-4_1_cts do-4_cts))
+	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_LEAF_START_CELL CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS CLOCK_STAGE_DELAY_CELLS CLOCK_PORT_REGISTERS CLOCK_PORT_BAND CLOCK_PORT_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN KEPT_PORT_BUFFERS,do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
 	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/clock_balance.tcl flow/before_legalize.tcl flow/port_buffers.tcl,\
 	POST_DENSITY_FILL_TCL ECO_FILL_CELLS ECO_RC_SLOW ECO_RC_FAST ECO_VIA_OHMS ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_HOLD_REGISTERS ECO_HOLD_MARGIN ECO_HOLD_CELL KEPT_PORT_BUFFERS MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_HOLD_REGISTERS ECO_HOLD_MARGIN ECO_HOLD_CELL KEPT_PORT_BUFFERS MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS CLOCK_STAGE_DELAY_CELLS CLOCK_PORT_REGISTERS CLOCK_PORT_BAND CLOCK_PORT_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb
@@ -220,12 +220,19 @@ CLOCK_MAX_SKEW ?= 0.45
 CLOCK_MAX_STAGE_LOAD ?= 0.3
 CLOCK_MAX_STAGE_FANOUT ?= 4
 CLOCK_MAX_LAST_STAGE_LOADS ?= 12
-CLOCK_LIMITS := $(CLOCK_MAX_LATENCY) $(CLOCK_MAX_SKEW) $(CLOCK_MAX_STAGE_LOAD) $(CLOCK_MAX_STAGE_FANOUT) $(CLOCK_MAX_LAST_STAGE_LOADS)
+# the tracking port registers within 0.1 ns of the mean arrival, gates that drive their
+# registers directly within 0.04 pF, and the ring's gate in at least 520 copies
+CLOCK_MAX_PORT_OFFSET ?= 0.1
+CLOCK_MAX_DIRECT_GATE_LOAD ?= 0.04
+CLOCK_MIN_RING_COPIES ?= 520
+CLOCK_LIMITS := $(CLOCK_MAX_LATENCY) $(CLOCK_MAX_SKEW) $(CLOCK_MAX_STAGE_LOAD) $(CLOCK_MAX_STAGE_FANOUT) $(CLOCK_MAX_LAST_STAGE_LOADS) \
+	$(CLOCK_MAX_PORT_OFFSET) $(CLOCK_MAX_DIRECT_GATE_LOAD) $(CLOCK_MIN_RING_COPIES)
 PNR_CLOCK_CHECK = CHECK_LIBS="$(PNR_TIMING_LIBS)" CHECK_DB=$(1) CHECK_SDC=$(PNR_SDC) \
 	CHECK_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 	CHECK_MAX_LATENCY=$(word 1,$(2)) CHECK_MAX_SKEW=$(word 2,$(2)) CHECK_STAGE_LOAD=$(word 3,$(2)) \
 	CHECK_STAGE_FANOUT=$(word 4,$(2)) CHECK_LAST_STAGE_LOADS=$(word 5,$(2)) \
-	$(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
+	CHECK_PORT_OFFSET=$(word 6,$(2)) CHECK_DIRECT_GATE_LOAD=$(word 7,$(2)) CHECK_RING_COPIES=$(word 8,$(2)) \
+	CHECK_RING_GATES='*u_ring_gate*' $(PNR_LAYPNR) -no_init -exit checks/clock_check.tcl
 
 # the same figures for the built tree before routing, on estimated wires
 .PHONY: clock-levels
@@ -244,10 +251,12 @@ check-clock: $(PNR)/6_final.odb
 # taken out, whose wires are estimated, since extraction stops on the open
 # net that the copy leaves
 check-clock-fails: $(PNR)/6_final.odb
-	if $(call PNR_CLOCK_CHECK,$<,1.0 0.01 0.1 1 2) > $(PNR)/logs/clock_check_tight.log 2>&1; then \
+	if $(call PNR_CLOCK_CHECK,$<,1.0 0.01 0.1 1 2 0.001 0.01 100000) > $(PNR)/logs/clock_check_tight.log 2>&1; then \
 	  echo "check-clock passed a tree over its limits"; exit 1; fi
 	@for rule in 'smp_clk insertion delay' 'smp_clk skew' 'clock_.* pF, over 0.100' \
-	  'clock_.* drawn stages, over 1' 'clock_last_stage_.* loads, over 2'; do \
+	  'clock_.* drawn stages, over 1' 'clock_last_stage_.* loads, over 2' \
+	  'tracking port registers lie .* over 0.001 ns' '.* directly with .* over 0.010 pF' \
+	  '[0-9]* ring gate copies, under 100000'; do \
 	  grep -q "^FAIL: $$rule" $(PNR)/logs/clock_check_tight.log || { echo "check-clock missed: $$rule"; exit 1; }; \
 	done
 	CHECK_DB=$< CHECK_BAD_DB=$(PNR)/clock_parity_bad.odb $(PNR_LAYPNR) -no_init -exit checks/clock_parity_bad.tcl \

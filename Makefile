@@ -63,7 +63,7 @@ check-reset-order-fails: $(RESET_ORDER_BAD) $(SRAM_LIBS)
 	@echo "check-reset-order failed the old synchronizer on its port register and reset, through the clear arc"
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test function bench-lanes24 bench-four-state bench-saturation-fails check-latency \
+CI_STEPS := model-test power-classes-fails function bench-lanes24 bench-four-state bench-saturation-fails check-latency \
 	check-latency-fails ci-flow ci-flow-fails check-reset-order check-reset-order-fails equivalence-flow \
 	early check-floorplan check-floorplan-fails check-scan check-scan-fails
 ci:
@@ -115,6 +115,36 @@ signoff-north:
 	done; \
 	echo "signoff-north: $$fail failed"; \
 	test $$fail -eq 0
+
+# power by class: sign-off's power run in a folder of its own, and its power table summed by
+# class (ring, shadow and other flops, combinational, SRAMs, each part of the sample-clock tree
+# and the register clock's tree), with the routed repair's split leaves
+POWER_RUN ?= $(BUILD)/signoff/power
+.PHONY: power-run power-classes power-classes-fails
+power-run:
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(THREADS) --out $(POWER_RUN)
+power-classes:
+	python3 checks/power_classes.py $(POWER_RUN)/power/instances.tsv --limits signoff/quail_acq.limits.toml \
+	  --eco-log $(BUILD)/pnr/logs/6_1_fill.log --run $(notdir $(POWER_RUN))
+
+# the class table must read a small table whole and stop on a missing column, a short row and
+# a value that is not a number
+POWER_CASES := tests/cases/power_good.tsv tests/cases/power_missing_column.tsv \
+	tests/cases/power_short_line.tsv tests/cases/power_unparsed_value.tsv
+power-classes-fails: checks/power_classes.py $(POWER_CASES)
+	@mkdir -p $(BUILD)/checks/power_classes
+	@python3 checks/power_classes.py tests/cases/power_good.tsv --limits signoff/quail_acq.limits.toml \
+	  > $(BUILD)/checks/power_classes/good.txt
+	@grep -q '^lane ring flops  *1 ' $(BUILD)/checks/power_classes/good.txt
+	@grep -q '^SRAM macros (Liberty)  *1 ' $(BUILD)/checks/power_classes/good.txt
+	@for case in missing_column short_line unparsed_value; do \
+	  if python3 checks/power_classes.py tests/cases/power_$$case.tsv > $(BUILD)/checks/power_classes/$$case.txt 2>&1; then \
+	    echo "power_classes passed the bad table $$case"; exit 1; fi; \
+	done
+	@grep -q 'missing column(s) switching_w' $(BUILD)/checks/power_classes/missing_column.txt
+	@grep -q ':4: 3 fields where the header has 6' $(BUILD)/checks/power_classes/short_line.txt
+	@grep -q ':4: a power value is not a number' $(BUILD)/checks/power_classes/unparsed_value.txt
+	@echo "power_classes read the good table and stopped on each bad one"
 
 clean:
 	rm -rf $(BUILD)/*

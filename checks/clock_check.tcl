@@ -257,7 +257,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { [string match $ring_gates $inst_name] } {
       incr ring_copies
     }
-  } elseif { [string match *clkdlybuf* $master_name] || [string match clock_delay_buffer* $inst_name] || [string match clock_port_delay* $inst_name] } {
+  } elseif { [string match clock_delay_buffer* $inst_name] || [string match clock_port_delay* $inst_name] } {
     dict incr delay_cells $master_name
   } elseif { [string match *__clkbuf_* $master_name] && [$net getSigType] == "CLOCK" } {
     dict incr builder $master_name

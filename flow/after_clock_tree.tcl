@@ -47,6 +47,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 963 "$leaves builder leaves set to $::env(CLOCK_LEAF_START_CELL)"
 estimate_parasitics -placement
 
+# a gate copy with a builder level below it that the builder left without a
+# buffer, and whose clock pins exceed CLOCK_LEAF_SLEW, takes one leaf
+set gate_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      set worst [expr { max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max_rise]) }]
+    }
+  }
+  if { $driver == "NULL" || ![string match *dlclkp* [[$driver getMaster] getName]] || \
+       [odb::dbBoolProperty_find $driver clock_direct] != "NULL" || $worst <= $::env(CLOCK_LEAF_SLEW) } {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_LEAF_START_CELL) \
+    -buffer_name clkbuf_leaf_gate -net_name clknet_leaf_gate
+  incr gate_leaves
+}
+utl::info FLW 964 "$gate_leaves gate copies with no builder level took a leaf"
+estimate_parasitics -placement
+
 set resized 0
 for {set round 0} {$round < 3} {incr round} {
 foreach net [[ord::get_db_block] getNets] {
@@ -63,7 +90,7 @@ foreach net [[ord::get_db_block] getNets] {
       set worst [expr { max($worst, $slew) }]
     }
   }
-  if { $driver == "NULL" || $worst <= $::env(CLOCK_LEAF_SLEW) } {
+  if { $driver == "NULL" || $worst <= $::env(CLOCK_LEAF_SLEW) || [string match clock_*stage_* [$driver getName]] } {
     continue
   }
   set larger [next_size [[$driver getMaster] getName]]

@@ -86,7 +86,9 @@ proc candidates_below { iterm candidate } {
   return $found
 }
 
-# the latest sink arrival below an input, remembered for the round
+# the latest sink arrival below an input, remembered for the round; the
+# tracking port registers are left out, since they are brought to the mean
+# arrival on their own
 proc latest_below { iterm } {
   set name [$iterm getName]
   if { [info exists ::latest_memo($name)] } {
@@ -97,7 +99,7 @@ proc latest_below { iterm } {
   if { [$master isBlock] || [[$iterm getMTerm] getName] == "CLK" && ![string match *dlclkp* [$master getName]] } {
     set latest -1e9
     set arrival [get_property [sta::find_pin $name] arrival_max_rise]
-    if { [string is double -strict $arrival] } {
+    if { [string is double -strict $arrival] && ![string match $::env(CLOCK_PORT_REGISTERS) [$inst getName]] } {
       set latest $arrival
     }
   } else {
@@ -125,6 +127,9 @@ proc latest_below { iterm } {
 # it are tried
 proc balance_visit { iterm latest margin stage_margin } {
   upvar 1 is_candidate is_candidate
+  if { [latest_below $iterm] < -1e8 } {
+    return 0
+  }
   set gap [expr { $latest - [latest_below $iterm] }]
   set inst [$iterm getInst]
   set cell ""
@@ -183,6 +188,7 @@ proc balance_tree { rounds estimate margin stage_margin } {
     foreach iterm $roots {
       incr inserted [balance_visit $iterm $latest $margin $stage_margin]
     }
+    utl::info FLW 966 [format "balance round %d: latest sink %.3f ns, %d delay cells" $round $latest $inserted]
     incr added $inserted
     if { $estimate } {
       estimate_parasitics -placement
@@ -216,9 +222,11 @@ proc clock_driver_inputs { } {
 
 
 # The tracking port registers' budgets count from the mean arrival of the sample clock, so
-# each gate or driver above them whose earliest port register lies more than band before the
-# mean takes the delay cell of cells {cell delay ...} that brings its port registers nearest
-# the mean, if one brings them nearer
+# each gate or driver above them whose port registers lie more than band from the mean is
+# brought nearer it. Delay cells come in steps of about 0.25 ns, too coarse for the 0.1 ns
+# that the port registers keep, so a group driver also tries the other sizes of
+# CLOCK_PORT_DRIVER_SIZES, each within CLOCK_LEAF_SLEW at its pins, with and without each
+# delay cell of cells {cell delay ...}; every choice is timed in place and the nearest kept.
 proc clock_mean_arrival { } {
   set total 0
   set count 0
@@ -272,70 +280,187 @@ proc undo_delay_cell { cell_name input } {
   odb::dbNet_destroy $inner
 }
 
-proc balance_ports { pattern band cells } {
-  set mean [clock_mean_arrival]
-  set added 0
-  foreach input [clock_driver_inputs] {
-    set arrivals [port_arrivals $input $pattern]
-    if { [llength $arrivals] == 0 } {
+proc worst_pin_slew { inst } {
+  set worst 0
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
       continue
     }
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    if { $mean - $earliest <= $band } {
-      continue
-    }
-    set best ""
-    set best_error [expr { max($mean - $earliest, $latest - $mean) }]
-    foreach {cell delay} $cells {
-      set error [expr { max(abs($earliest + $delay - $mean), abs($latest + $delay - $mean)) }]
-      if { $error < $best_error } {
-        set best $cell
-        set best_error $error
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        set worst [expr { max($worst, [get_property [sta::find_pin [$load getName]] slew_max_rise]) }]
       }
     }
-    if { $best == "" } {
-      utl::warn FLW 968 [format "%s: port registers %.3f ns before the mean arrival, and no cell fits" \
-        [[$input getInst] getName] [expr { $mean - $earliest }]]
+  }
+  return $worst
+}
+
+# the port registers' last drawn stages and the drivers below them
+proc port_stages { pattern } {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clock_last_stage_* [$inst getName]] && [llength [port_register_arrivals $inst $pattern]] > 0 } {
+      lappend stages $inst
+    }
+  }
+  return $stages
+}
+
+proc port_register_arrivals { inst pattern } {
+  set arrivals {}
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
       continue
     }
-    lassign [$input getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set inst [$input getInst]
-    set net [$input getNet]
-    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    set before [port_error $arrivals $mean]
-    set buffer [insert_buffer -buffer_cell $best -load_pins [list [$input getName]] \
-      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-      -buffer_name clock_port_delay -net_name clock_port_delay]
-    set after [port_error [port_arrivals $input $pattern] $mean]
-    # the figures are taken ahead of a light load: each other cell is timed in its place too
-    set chosen $best
-    foreach {cell delay} $cells {
-      if { $cell == $chosen } {
+    foreach load [[$output getNet] getITerms] {
+      if { ![$load isInputSignal] } {
         continue
       }
-      replace_cell $buffer [get_lib_cells */$cell]
-      set error [port_error [port_arrivals $input $pattern] $mean]
-      if { $error < $after } {
-        set after $error
-        set best $cell
+      set next [$load getInst]
+      if { [string match $pattern [$next getName]] } {
+        set arrival [get_property [sta::find_pin [$load getName]] arrival_max_rise]
+        if { [string is double -strict $arrival] } {
+          lappend arrivals $arrival
+        }
+      } elseif { [regexp {__(clkbuf|clkinv|clkdlybuf|sdlclkp|dlclkp)_} [[$next getMaster] getName]] } {
+        lappend arrivals {*}[port_register_arrivals $next $pattern]
       }
     }
-    replace_cell $buffer [get_lib_cells */$best]
-    if { $after >= $before } {
-      undo_delay_cell [get_full_name $buffer] $input
-      utl::info FLW 967 [format "%s: %s ahead of it would leave its port registers %.3f ns from the mean arrival, against %.3f ns without" \
-        [$inst getName] $best $after $before]
-    } else {
-      utl::info FLW 969 [format "%s: %s ahead of it brings its port registers from %.3f to %.3f ns of the mean arrival" \
-        [$inst getName] $best $before $after]
-      incr added
-    }
-    $inst setDoNotTouch [lindex $held 0]
-    $net setDoNotTouch [lindex $held 1]
   }
-  return $added
+  return $arrivals
+}
+
+# the gate and driver inputs below a stage, through the delay cells of an earlier pass
+proc port_driver_inputs { stage pattern } {
+  set inputs {}
+  foreach load [[[$stage findITerm Y] getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set inst [$load getInst]
+    if { [string match clock_port_delay* [$inst getName]] } {
+      set load [lindex [lmap next [[[$inst findITerm X] getNet] getITerms] { if { ![$next isInputSignal] } continue; set next }] 0]
+    }
+    if { [llength [port_arrivals $load $pattern]] > 0 } {
+      lappend inputs $load
+    }
+  }
+  return $inputs
+}
+
+# a driver goes back to the size it had when the pass began, without its port delay cell
+proc reset_port_driver { input master } {
+  set inst [$input getInst]
+  set feeder [[$input getNet] getFirstOutput]
+  if { $feeder != "NULL" && [string match clock_port_delay* [[$feeder getInst] getName]] } {
+    undo_delay_cell [[$feeder getInst] getName] $input
+  }
+  if { [[$inst getMaster] getName] != $master } {
+    replace_cell [$inst getName] [get_lib_cells */$master]
+  }
+}
+
+# each size of the driver of CLOCK_PORT_DRIVER_SIZES within CLOCK_LEAF_SLEW at
+# its pins, with and without each delay cell, is timed in place, and the
+# nearest to the mean is kept
+proc choose_port_driver { input master pattern mean cells } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [$input getInst]
+  set name [$inst getName]
+  set sizes [list $master]
+  if { [lsearch -exact $::env(CLOCK_PORT_DRIVER_SIZES) $master] >= 0 } {
+    set sizes $::env(CLOCK_PORT_DRIVER_SIZES)
+  }
+  set best [list 1e9 $master ""]
+  foreach size $sizes {
+    replace_cell $name [get_lib_cells */$size]
+    if { [worst_pin_slew $inst] <= $::env(CLOCK_LEAF_SLEW) || $size == $master } {
+      set error [port_error [port_arrivals $input $pattern] $mean]
+      if { $error < [lindex $best 0] } {
+        set best [list $error $size ""]
+      }
+    }
+  }
+  lassign [$input getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list [$input getName]] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name clock_port_delay -net_name clock_port_delay]
+  foreach {cell delay} $cells {
+    replace_cell $buffer [get_lib_cells */$cell]
+    foreach size $sizes {
+      replace_cell $name [get_lib_cells */$size]
+      if { [worst_pin_slew $inst] <= $::env(CLOCK_LEAF_SLEW) || $size == $master } {
+        set error [port_error [port_arrivals $input $pattern] $mean]
+        if { $error < [lindex $best 0] } {
+          set best [list $error $size $cell]
+        }
+      }
+    }
+  }
+  lassign $best error size cell
+  replace_cell $name [get_lib_cells */$size]
+  if { $cell == "" } {
+    undo_delay_cell [get_full_name $buffer] $input
+  } else {
+    replace_cell $buffer [get_lib_cells */$cell]
+  }
+  return $best
+}
+
+# The last stages above the port registers try each of CLOCK_PORT_STAGE_SIZES,
+# whose delays differ by less than a delay cell's, each with the best choice
+# for every driver below, and keep the size that leaves the largest error of
+# its port registers smallest
+proc balance_ports { pattern band cells } {
+  set mean [clock_mean_arrival]
+  set changed 0
+  foreach stage [port_stages $pattern] {
+    if { [port_error [port_register_arrivals $stage $pattern] $mean] <= $band } {
+      continue
+    }
+    set held [list [$stage isDoNotTouch] [[[$stage findITerm Y] getNet] isDoNotTouch]]
+    $stage setDoNotTouch 0
+    [[$stage findITerm Y] getNet] setDoNotTouch 0
+    set inputs [port_driver_inputs $stage $pattern]
+    set masters {}
+    foreach input $inputs {
+      lappend masters [[[$input getInst] getMaster] getName]
+      [$input getInst] setDoNotTouch 0
+      if { [[$input getNet] getFirstOutput] != "NULL" } {
+        [[[$input getNet] getFirstOutput] getInst] setDoNotTouch 0
+      }
+    }
+    set stage_master [[$stage getMaster] getName]
+    set best [list 1e9 $stage_master]
+    foreach size $::env(CLOCK_PORT_STAGE_SIZES) {
+      foreach input $inputs master $masters {
+        reset_port_driver $input $master
+      }
+      $stage swapMaster [[ord::get_db] findMaster $size]
+      set worst 0
+      foreach input $inputs master $masters {
+        set worst [expr { max($worst, [lindex [choose_port_driver $input $master $pattern $mean $cells] 0]) }]
+      }
+      if { $worst < [lindex $best 0] } {
+        set best [list $worst $size]
+      }
+    }
+    foreach input $inputs master $masters {
+      reset_port_driver $input $master
+    }
+    $stage swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    foreach input $inputs master $masters {
+      lassign [choose_port_driver $input $master $pattern $mean $cells] error size cell
+      if { $size != $master || $cell != "" } {
+        incr changed
+      }
+      utl::info FLW 969 [format "%s: %s%s below %s %s, port registers within %.3f ns of the mean arrival" \
+        [[$input getInst] getName] $size [expr { $cell == "" ? "" : " behind $cell" }] [$stage getName] \
+        [lindex $best 1] $error]
+      [$input getInst] setDoNotTouch 1
+    }
+    $stage setDoNotTouch [lindex $held 0]
+    [[$stage findITerm Y] getNet] setDoNotTouch [lindex $held 1]
+  }
+  return $changed
 }

@@ -131,7 +131,8 @@ proc sink_pin_cap { iterm } {
 }
 
 # clock pin load of a part driven directly from its centre: pins and a
-# rectilinear Steiner estimate over the part's box
+# rectilinear Steiner estimate over the part's box, never below its half
+# perimeter, which a few sinks in a line reach
 proc part_load { sinks } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap sink $sinks { lindex $sink 1 }]
@@ -139,22 +140,50 @@ proc part_load { sinks } {
   set width [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu }]
   set height [expr { double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
   set count [llength $sinks]
-  set wire [expr { 0.7 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + ($width + $height) / 2 }]
+  set wire [expr { max($width + $height, 0.7 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + ($width + $height) / 2) }]
   set pins [tcl::mathop::+ 0 {*}[lmap sink $sinks { sink_pin_cap [lindex $sink 0] }]]
   return [expr { $pins + $wire * $::env(CLOCK_LEAF_WIRE_CAP) }]
 }
 
+# a set over the limit is cut across its longer side into as many parts as
+# its load needs, so that the parts come out near the limit rather than near
+# half of it: a cut at floor(k/2)/k of the sinks for k parts
 proc bisect_load { sinks limit } {
-  if { [llength $sinks] <= 1 || [part_load $sinks] <= $limit } {
+  set load [part_load $sinks]
+  if { [llength $sinks] <= 1 || $load <= $limit } {
     return [list $sinks]
   }
+  set parts [expr { max(2, int(ceil($load / $limit))) }]
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [bisect_load [lrange $sorted 0 $half-1] $limit] [bisect_load [lrange $sorted $half end] $limit]]
+  set cut [expr { max(1, [llength $sorted] * ($parts / 2) / $parts) }]
+  return [concat [bisect_load [lrange $sorted 0 $cut-1] $limit] [bisect_load [lrange $sorted $cut end] $limit]]
+}
+
+# The estimate of a large set counts its wire once, where its parts each
+# need their own, so the cuts come out below the limit: neighbouring parts,
+# which the cuts leave next to each other in the list, are joined again while
+# the joined part stays within the limit
+proc split_by_load { sinks limit } {
+  set joined {}
+  set current {}
+  foreach part [bisect_load $sinks $limit] {
+    if { [llength $current] == 0 } {
+      set current $part
+    } elseif { [part_load [concat $current $part]] <= $limit } {
+      set current [concat $current $part]
+    } else {
+      lappend joined $current
+      set current $part
+    }
+  }
+  if { [llength $current] > 0 } {
+    lappend joined $current
+  }
+  return $joined
 }
 
 proc mark_direct { inst } {
@@ -167,6 +196,7 @@ proc mark_direct { inst } {
 # drive their registers directly wherever these stand
 set split_gates 0
 set direct_gates 0
+set small_gates 0
 foreach iterm [clock_loads $clock_net] {
   set gate [$iterm getInst]
   if { ![string match *dlclkp* [[$gate getMaster] getName]] } {
@@ -194,7 +224,7 @@ foreach iterm [clock_loads $clock_net] {
     set parts [bisect $near $group_limit $group_span]
   }
   if { [llength $far] > 0 } {
-    set direct_parts [bisect_load $far $::env(CLOCK_DIRECT_GATE_LOAD)]
+    set direct_parts [split_by_load $far $::env(CLOCK_DIRECT_GATE_LOAD)]
   }
   set part_index 0
   foreach part [concat $parts $direct_parts] {
@@ -218,11 +248,18 @@ foreach iterm [clock_loads $clock_net] {
     if { $part_index >= [llength $parts] } {
       mark_direct $copy
       incr direct_gates
+      foreach {cell limit} $::env(CLOCK_GATE_SIZES) {
+        if { [part_load $part] <= $limit } {
+          $copy swapMaster [$db findMaster $cell]
+          incr small_gates
+          break
+        }
+      }
     }
     incr part_index
   }
 }
-utl::info FLW 970 "$split_gates clock gate copies placed beside their registers, $direct_gates driving them directly"
+utl::info FLW 970 "$split_gates clock gate copies placed beside their registers, $direct_gates driving them directly, $small_gates of these a smaller size"
 
 # a driver in place of a gate for every group of ungated registers, loaded
 # like a gate that drives its registers directly, and sized by the estimated
@@ -240,7 +277,7 @@ foreach sink [located [clock_loads $clock_net]] {
   }
 }
 dict for {tree sinks} $ungated {
-  foreach part [bisect_load $sinks $::env(CLOCK_DRIVER_LOAD)] {
+  foreach part [split_by_load $sinks $::env(CLOCK_DRIVER_LOAD)] {
     lassign [centroid $part] x y
     set load [part_load $part]
     set sized $driver_master
@@ -272,20 +309,46 @@ foreach sink [located [clock_loads $clock_net]] {
 }
 
 # each group of loads within CLOCK_LAST_STAGE_SPAN gets a last drawn stage
-# at its centre; gates and drivers that drive their registers directly,
-# gates with a builder level below them and SRAM pins take last stages of
-# their own, so that a stage whose loads are all early takes its delay
-# once, ahead of the stage
+# at its centre; gates and drivers above the tracking port registers, other
+# gates and drivers that drive their registers directly, gates with a
+# builder level below them and SRAM pins take last stages of their own, so
+# that a stage whose loads are all early takes its delay once, ahead of the
+# stage, and the port registers arrive together
 proc load_kind { iterm } {
   set inst [$iterm getInst]
   if { [[$inst getMaster] isBlock] } {
     return macro
+  }
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if { [$load isInputSignal] && [string match $::env(CLOCK_PORT_REGISTERS) [[$load getInst] getName]] } {
+        return port
+      }
+    }
   }
   if { [odb::dbBoolProperty_find $inst clock_direct] != "NULL" } {
     return direct
   }
   return builder
 }
+# a last stage whose pins and double-width wire, estimated as for a direct
+# part, stay within CLOCK_SMALL_LAST_LOAD takes the smaller inverter, whose
+# input loads the stage above half as much
+proc last_stage_load { loads } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr { double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu }]
+  set height [expr { double([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu }]
+  set count [llength $loads]
+  set wire [expr { max($width + $height, 0.7 * sqrt($count * max($width, 1.0) * max($height, 1.0)) + ($width + $height) / 2) }]
+  set pins [tcl::mathop::+ 0 {*}[lmap load $loads { sink_pin_cap [lindex $load 0] }]]
+  return [expr { $pins + $wire * $::env(CLOCK_STAGE_WIRE_CAP) }]
+}
+set small_last 0
 set last_index 0
 set last_stages [dict create]
 set last_cells {}
@@ -307,6 +370,10 @@ foreach tree_part $tree_parts {
   lassign $tree_part tree part
   lassign [centroid $part] x y
   set stage [place_clock_cell $block $stage_master clock_last_stage_$last_index $x $y]
+  if { [last_stage_load $part] <= $::env(CLOCK_SMALL_LAST_LOAD) } {
+    $stage swapMaster [$db findMaster $::env(CLOCK_SMALL_LAST_CELL)]
+    incr small_last
+  }
   set net [clock_net_create $block clock_last_$last_index]
   [$stage findITerm Y] connect $net
   foreach load $part {
@@ -319,7 +386,7 @@ foreach tree_part $tree_parts {
   lappend last_nets $net
   incr last_index
 }
-utl::info FLW 972 "$last_index last drawn stages"
+utl::info FLW 972 "$last_index last drawn stages, $small_last of them $::env(CLOCK_SMALL_LAST_CELL)"
 
 # drawn stages above them, each driving at most CLOCK_STAGE_FANOUT stages
 # and CLOCK_STAGE_LOAD of pins and double-width wire; a set far from its
@@ -495,7 +562,7 @@ foreach inst $last_cells {
   set input [$inst findITerm A]
   set feed [$input getNet]
   lassign [cell_centre $inst] x y
-  set extra [place_clock_cell $block $stage_master clock_parity_stage_$parity_fixes $x $y]
+  set extra [place_clock_cell $block [$db findMaster $::env(CLOCK_PARITY_CELL)] clock_parity_stage_$parity_fixes $x $y]
   set net [clock_net_create $block clock_parity_$parity_fixes]
   $input disconnect
   [$extra findITerm A] connect $feed
@@ -506,6 +573,30 @@ foreach inst $last_cells {
   incr parity_fixes
 }
 utl::info FLW 973 "$::stage_index drawn stages above the last ones, $parity_fixes parity stages"
+
+# a drawn stage above the last ones whose input pins and wires, the wires
+# taken as straight lines from it, stay within CLOCK_SMALL_LAST_LOAD takes
+# the smaller inverter as the last stages do
+set small_stages 0
+foreach inst $::drawn_cells {
+  if { ![string match clock_stage_* [$inst getName]] } {
+    continue
+  }
+  lassign [cell_centre $inst] x y
+  set load 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [cell_centre [$iterm getInst]] load_x load_y
+    set load [expr { $load + [sink_pin_cap $iterm] + [distance $x $y $load_x $load_y] * $::wire_cap }]
+  }
+  if { $load <= $::env(CLOCK_SMALL_LAST_LOAD) } {
+    $inst swapMaster [$db findMaster $::env(CLOCK_SMALL_LAST_CELL)]
+    incr small_stages
+  }
+}
+utl::info FLW 974 "$small_stages drawn stages above the last ones are $::env(CLOCK_SMALL_LAST_CELL)"
 
 # double width and spacing on the drawn nets, which stay as drawn
 create_ndr -name clock_trunk -width *2 -spacing *2

@@ -82,6 +82,11 @@ export CLOCK_STAGE_LOAD = 0.3
 export CLOCK_STAGE_FANOUT = 4
 export CLOCK_LAST_STAGE_LOADS = 12
 export CLOCK_LAST_STAGE_SPAN = 300
+# a drawn stage estimated within 0.15 pF is a clkinv_8 (0.26 ns of slew at
+# ss there), and a parity stage, which drives one stage input, a clkinv_4
+export CLOCK_SMALL_LAST_LOAD = 0.15
+export CLOCK_SMALL_LAST_CELL = sky130_fd_sc_hd__clkinv_8
+export CLOCK_PARITY_CELL = sky130_fd_sc_hd__clkinv_4
 # gate copies with a builder level below them
 export CLOCK_GROUP_SINKS = 48
 export CLOCK_GROUP_SPAN = 250
@@ -89,11 +94,15 @@ export CLOCK_GROUP_SPAN = 250
 # wire: gates in row A, the south strip and the east strip, and every driver
 export CLOCK_DIRECT_GATE_LOAD = 0.038
 export CLOCK_DIRECT_GATES = *u_ring_gate*
+# a gate copy that drives its registers directly takes the smaller size where
+# its estimated load is within the figure (pF): sdlclkp_2 gives about 0.2 ns
+# of slew at ss into 0.02 pF
+export CLOCK_GATE_SIZES = sky130_fd_sc_hd__sdlclkp_2 0.02
 export CLOCK_DRIVER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_DRIVER_LOAD = 0.11
 # a driver takes the smallest size whose estimated load stays within the
 # figure (pF) that gives about 0.19 ns of slew at ss, under the routed
-# repair's 0.225 ns
+# repair's test
 export CLOCK_DRIVER_SIZES = sky130_fd_sc_hd__clkbuf_4 0.03 sky130_fd_sc_hd__clkbuf_8 0.07
 # estimate of a directly driven net: each clock pin from the slow Liberty,
 # or CLOCK_SINK_PIN_CAP (pF) where it has none, and leaf wire at the maximum
@@ -102,9 +111,13 @@ export CLOCK_SINK_PIN_CAP = 0.0018
 export CLOCK_LEAF_WIRE_CAP = 0.00022
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_nets.tcl
 # no skew is spent on data paths: the tree delayed SRAM write clocks on
-# purpose and reached 4.2 ns of insertion delay against the limit of 3.5
+# purpose and reached 4.2 ns of insertion delay against the limit of 3.5.
+# Leaves of up to 24 sinks: the builder's single clkbuf_16 over 28 sinks
+# read 143 ps of clock-pin slew at typical (trial 9), against sign-off's 150
 export CTS_TREE_ARGS = -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-	-max_skew 0.2 -max_slew 0.25 -sink_clustering_size 40 -sink_clustering_max_diameter 250 -useful_skew 0 -no_gate_clones
+	-max_skew 0.2 -max_slew 0.25 -sink_clustering_size 24 -sink_clustering_max_diameter 250 -useful_skew 0 -no_gate_clones
+# leaves and drivers are sized up while their clock pins exceed this slew at
+# ss on the placed estimate, which keeps them under the routed repair's test
 export CLOCK_LEAF_SLEW = 0.18
 export CLOCK_LEAF_START_CELL = sky130_fd_sc_hd__clkbuf_4
 # an early branch takes a delay cell at its highest input whose sinks are all
@@ -118,12 +131,16 @@ export CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 1.0 sky130_fd_sc_hd_
 export CLOCK_STAGE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 1.2 sky130_fd_sc_hd__clkdlybuf4s25_2 0.79 \
 	sky130_fd_sc_hd__clkbuf_2 0.5 sky130_fd_sc_hd__clkbuf_8 0.37 sky130_fd_sc_hd__clkbuf_16 0.33
 # the tracking port registers' gates and drivers are brought within CLOCK_PORT_BAND of the
-# mean arrival, which the port budgets count from, by the cell whose delay at ss ahead of a
-# light load fits best
+# mean arrival, which the port budgets count from, by the size and delay cell that time best
+# in place
 export CLOCK_PORT_REGISTERS = u_track_port.*
-export CLOCK_PORT_BAND = 0.06
+export CLOCK_PORT_BAND = 0.04
 export CLOCK_PORT_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_1 0.24 sky130_fd_sc_hd__clkbuf_2 0.27 \
+	sky130_fd_sc_hd__clkbuf_4 0.3 sky130_fd_sc_hd__clkbuf_8 0.33 \
 	sky130_fd_sc_hd__clkdlybuf4s15_1 0.44 sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
+export CLOCK_PORT_STAGE_SIZES = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CLOCK_PORT_DRIVER_SIZES = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+	sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/after_clock_tree.tcl
 export CLOCKED_SDC = $(SDC_FILE)
@@ -151,7 +168,8 @@ export ECO_LEAF_CELL = sky130_fd_sc_hd__clkbuf_16
 export ECO_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_16
 export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8
-export ECO_CLOCK_TRIM_MARGIN = 0.15
+export ECO_CLOCK_TRIM_MARGIN = 0.1
+export ECO_CLOCK_TRIM_STAGE_MARGIN = 0.05
 export ECO_HOLD_REGISTERS = u_track_port.*
 export ECO_HOLD_MARGIN = 0.1
 export ECO_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd1_1

@@ -167,6 +167,9 @@ foreach leaf $slow_leaves {
   if { [$db_net getNonDefaultRule] != "NULL" } {
     $clone_net setNonDefaultRule [$db_net getNonDefaultRule]
   }
+  # a leaf fed straight from a drawn stage joins that stage's net, which stays as drawn
+  set input_held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
   foreach mterm [$leaf_master getMTerms] {
     set iterm [$clone findITerm [$mterm getName]]
     switch [$mterm getSigType]/[$mterm getIoType] {
@@ -174,6 +177,7 @@ foreach leaf $slow_leaves {
       SIGNAL/OUTPUT { $iterm connect $clone_net }
     }
   }
+  $input_net setDoNotTouch $input_held
   foreach iterm $moved {
     $iterm disconnect
     $iterm connect $clone_net
@@ -195,12 +199,13 @@ foreach leaf $slow_leaves {
   }
 }
 
-# the drivers are balanced once more on the extracted wires, which the
-# placement's estimate behind the first balance did not know; a cell must
-# leave ECO_CLOCK_TRIM_MARGIN of the gap, because the derated delay of a
-# cell on extracted wires runs above the figure it was chosen by
+# the tree is balanced once more on the extracted wires, which the
+# placement's estimate behind the first balance did not know, in two rounds;
+# a cell must leave ECO_CLOCK_TRIM_MARGIN of the gap, because the derated
+# delay of a cell on extracted wires runs above the figure it was chosen by,
+# and one ahead of a drawn stage ECO_CLOCK_TRIM_STAGE_MARGIN
 source [file join [file dirname [info script]] clock_balance.tcl]
-set trimmed [balance_tree 1 0 $::env(ECO_CLOCK_TRIM_MARGIN) $::env(ECO_CLOCK_TRIM_MARGIN)]
+set trimmed [balance_tree 2 0 $::env(ECO_CLOCK_TRIM_MARGIN) $::env(ECO_CLOCK_TRIM_STAGE_MARGIN)]
 utl::info FLW 976 "$trimmed delay cells ahead of clock drivers on the extracted wires"
 set port_delays [balance_ports $::env(CLOCK_PORT_REGISTERS) $::env(CLOCK_PORT_BAND) $::env(CLOCK_PORT_DELAY_CELLS)]
 utl::info FLW 980 "$port_delays delay cells ahead of the tracking port registers' gates and drivers"

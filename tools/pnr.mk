@@ -100,18 +100,18 @@ $(eval $(call pnr_stage,3_1_place_gp_skip_io,$(PNR_STAMPS)/2_floorplan.stamp $(P
 $(eval $(call pnr_stage,3_3_place_gp,$(PNR_STAMPS)/3_1_place_gp_skip_io.stamp,,\
 	PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN,do-3_3_place_gp))
 $(eval $(call pnr_stage,3_place,$(PNR_STAMPS)/3_3_place_gp.stamp,flow/long_wires.tcl flow/before_legalize.tcl flow/clock_structure.tcl flow/clock_balance.tcl,\
-	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_STAGE_CELL CLOCK_STAGE_PIN_CAP CLOCK_STAGE_LOAD CLOCK_STAGE_FANOUT CLOCK_STAGE_WIRE_CAP CLOCK_LAST_STAGE_LOADS CLOCK_LAST_STAGE_SPAN CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_DIRECT_GATE_LOAD CLOCK_DIRECT_GATES CLOCK_DRIVER_CELL CLOCK_DRIVER_LOAD CLOCK_DRIVER_SIZES CLOCK_SINK_PIN_CAP CLOCK_LEAF_WIRE_CAP,\
+	POST_RESIZE_TCL MACRO_HALO PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL CLOCK_STAGE_CELL CLOCK_STAGE_PIN_CAP CLOCK_STAGE_LOAD CLOCK_STAGE_FANOUT CLOCK_STAGE_WIRE_CAP CLOCK_LAST_STAGE_LOADS CLOCK_LAST_STAGE_SPAN CLOCK_SMALL_LAST_LOAD CLOCK_SMALL_LAST_CELL CLOCK_PARITY_CELL CLOCK_PORT_REGISTERS CLOCK_GROUP_SINKS CLOCK_GROUP_SPAN CLOCK_DIRECT_GATE_LOAD CLOCK_DIRECT_GATES CLOCK_GATE_SIZES CLOCK_DRIVER_CELL CLOCK_DRIVER_LOAD CLOCK_DRIVER_SIZES CLOCK_SINK_PIN_CAP CLOCK_LEAF_WIRE_CAP,\
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # clock tree, global route, detailed route, and the final repair and report
 $(eval $(call pnr_stage,4_cts,$(PNR_STAMPS)/3_place.stamp,flow/before_legalize.tcl flow/clock_nets.tcl flow/clock_balance.tcl flow/after_clock_tree.tcl flow/port_buffers.tcl,\
-	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_LEAF_START_CELL CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS CLOCK_STAGE_DELAY_CELLS CLOCK_PORT_REGISTERS CLOCK_PORT_BAND CLOCK_PORT_DELAY_CELLS SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN KEPT_PORT_BUFFERS,do-4_1_cts do-4_cts))
+	PRE_CTS_TCL CTS_TREE_ARGS CLOCK_LEAF_SLEW CLOCK_LEAF_START_CELL CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS CLOCK_STAGE_DELAY_CELLS CLOCK_PORT_REGISTERS CLOCK_PORT_BAND CLOCK_PORT_DELAY_CELLS CLOCK_PORT_STAGE_SIZES CLOCK_PORT_DRIVER_SIZES SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CLOCKED_SDC HOLD_SLACK_MARGIN KEPT_PORT_BUFFERS,do-4_1_cts do-4_cts))
 $(eval $(call pnr_stage,5_1_grt,$(PNR_STAMPS)/4_cts.stamp,flow/before_legalize.tcl flow/antennas.tcl,\
 	PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_CLK_ROUTING_LAYER MAX_REPAIR_ANTENNAS_ITER_GRT,do-5_1_grt))
 $(eval $(call pnr_stage,5_route,$(PNR_STAMPS)/5_1_grt.stamp,,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call pnr_stage,6_final,$(PNR_STAMPS)/5_route.stamp,flow/routed_eco.tcl flow/clock_balance.tcl flow/before_legalize.tcl flow/port_buffers.tcl,\
 	POST_DENSITY_FILL_TCL ECO_FILL_CELLS ECO_RC_SLOW ECO_RC_FAST ECO_VIA_OHMS ECO_SLEW_MARGIN ECO_CAP_MARGIN \
-	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_HOLD_REGISTERS ECO_HOLD_MARGIN ECO_HOLD_CELL KEPT_PORT_BUFFERS MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS CLOCK_STAGE_DELAY_CELLS CLOCK_PORT_REGISTERS CLOCK_PORT_BAND CLOCK_PORT_DELAY_CELLS,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+	ECO_MACRO_PIN_REACH ECO_LEAF_CELL ECO_LEAF_INVERTER ECO_LEAF_SLEW ECO_PARENT_CELL ECO_CLOCK_TRIM_MARGIN ECO_CLOCK_TRIM_STAGE_MARGIN ECO_HOLD_REGISTERS ECO_HOLD_MARGIN ECO_HOLD_CELL KEPT_PORT_BUFFERS MACRO_HALO CLOCK_BALANCE_TOLERANCE CLOCK_DELAY_CELLS CLOCK_STAGE_DELAY_CELLS CLOCK_PORT_REGISTERS CLOCK_PORT_BAND CLOCK_PORT_DELAY_CELLS CLOCK_PORT_STAGE_SIZES CLOCK_PORT_DRIVER_SIZES CLOCK_LEAF_SLEW,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 cts: $(PNR)/4_cts.odb
 grt: $(PNR)/5_1_grt.odb
@@ -266,6 +266,13 @@ check-clock-fails: $(PNR)/6_final.odb
 	  echo "check-clock passed a tree with an odd count of inverters"; exit 1; fi
 	@grep -q "^FAIL: [0-9]* smp_clk sinks are behind an odd number of inverters" $(PNR)/logs/clock_check_parity.log
 	@echo "check-clock failed the tightened limits on each rule, and the tree with a parity stage taken out"
+
+# the instances that the lane array's shadow gates clock, for the power estimate at the
+# specification's block length
+$(PNR)/shadow_clocked.txt: $(PNR)/6_final.odb checks/shadow_clocked.tcl
+	CHECK_DB=$< CHECK_OUT=$@ $(PNR_LAYPNR) -no_init -exit checks/shadow_clocked.tcl > $(PNR)/logs/shadow_clocked.log 2>&1 || \
+	  { tail -5 $(PNR)/logs/shadow_clocked.log; exit 1; }
+	grep '^shadow-clocked' $(PNR)/logs/shadow_clocked.log
 
 # picture of the routed design, with the clock nets drawn over the wiring
 routed-image: $(PNR)/routed.png

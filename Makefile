@@ -127,6 +127,17 @@ power-classes:
 	python3 checks/power_classes.py $(POWER_RUN)/power/instances.tsv --limits signoff/quail_acq.limits.toml \
 	  --eco-log $(BUILD)/pnr/logs/6_1_fill.log --run $(notdir $(POWER_RUN))
 
+# power at the specification's block length, estimated from the table of the record window: the
+# shadow rings take their four sums and drain 128 words once a block, 132 cycles, which is 132 of
+# 256 cycles for the workload's 64-sample blocks (four pairs a sample) and 132 of 327,360 at the
+# specification's 81,840 samples
+SHADOW_RECORD_DUTY ?= 0.515625
+SHADOW_SPEC_DUTY ?= 0.000403
+.PHONY: power-operation
+power-operation: $(BUILD)/pnr/shadow_clocked.txt
+	python3 checks/power_classes.py $(POWER_RUN)/power/instances.tsv --limits signoff/quail_acq.limits.toml \
+	  --run $(notdir $(POWER_RUN)) --shadow $< --record-duty $(SHADOW_RECORD_DUTY) --spec-duty $(SHADOW_SPEC_DUTY)
+
 # the class table must read a small table whole and stop on a missing column, a short row and
 # a value that is not a number
 POWER_CASES := tests/cases/power_good.tsv tests/cases/power_missing_column.tsv \

@@ -112,6 +112,25 @@ def macro_assumed(rows, limits):
     return sum(macro_mw[cell] * count for cell, count in counts.items()), counts
 
 
+def read_shadow(path, rows):
+    power = {name: total * 1e3 for name, _, _, _, _, total in rows}
+    sums = {"gate": 0.0, "tree": 0.0, "register": 0.0, "count": 0}
+    with open(path, encoding="utf-8") as listing:
+        for number, line in enumerate(listing, start=1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2 or fields[0] not in ("gate", "tree", "register"):
+                raise TableError(f"{path}:{number}: not a kind and a name: {line.strip()!r}")
+            # the layout escapes brackets in names, the power table does not
+            name = fields[1].replace("\\", "")
+            if name not in power:
+                raise TableError(f"{path}:{number}: {name} is not in the power table")
+            sums[fields[0]] += power[name]
+            sums["count"] += 1
+    if sums["count"] == 0:
+        raise TableError(f"{path}: no instances")
+    return sums
+
+
 def eco_counts(log):
     split = sized = 0
     with open(log, encoding="utf-8", errors="replace") as handle:
@@ -129,6 +148,10 @@ def main():
     parser.add_argument("--limits", help="limits with [power.macro_mw], to add the assumed macro power")
     parser.add_argument("--eco-log", help="the routed repair's log, for the leaves it split or sized up")
     parser.add_argument("--run", default="", help="the run's name, printed with the table")
+    parser.add_argument("--shadow", help="kind and name of each shadow-clocked instance (checks/shadow_clocked.tcl), "
+                        "for the estimate at the specification's block length")
+    parser.add_argument("--record-duty", type=float, help="share of cycles the shadow clock runs in the window")
+    parser.add_argument("--spec-duty", type=float, help="share of cycles it runs at the specification's block length")
     args = parser.parse_args()
     try:
         rows = read_table(args.table)
@@ -147,6 +170,11 @@ def main():
         split = None
         if args.eco_log:
             split = eco_counts(args.eco_log)
+        shadow = None
+        if args.shadow:
+            if args.record_duty is None or args.spec_duty is None or not 0 < args.spec_duty <= args.record_duty <= 1:
+                raise TableError("--shadow needs --record-duty and --spec-duty with 0 < spec <= record <= 1")
+            shadow = read_shadow(args.shadow, rows)
     except (OSError, TableError, tomllib.TOMLDecodeError) as error:
         print(f"power_classes: {error}", file=sys.stderr)
         return 1
@@ -178,6 +206,18 @@ def main():
         print(f"{dict(CLASSES)[kind]}: {sum(cells[kind].values())} ({listing or 'none'})")
     if split is not None:
         print(f"routed repair: {split[0]} leaves split, {split[1]} leaf drivers sized up instead")
+    if shadow is not None:
+        total = liberty + assumed
+        scale = 1 - args.spec_duty / args.record_duty
+        saved = (shadow["tree"] + shadow["register"]) * scale
+        print()
+        print("Estimate at the specification's block length (method: the shadow gates' clock trees and the")
+        print("registers they clock scale with the share of cycles the shadow clock runs; the gate copies,")
+        print("whose clock pins run every cycle, and every other instance stay as in the window)")
+        print(f"shadow gate copies {shadow['gate']:.2f} mW, their trees {shadow['tree']:.2f} mW, "
+              f"their registers {shadow['register']:.2f} mW ({shadow['count']} instances)")
+        print(f"shadow clock duty {args.record_duty:.4f} in the window, {args.spec_duty:.6f} at the block length")
+        print(f"estimate: {total:.2f} - {saved:.2f} = {total - saved:.2f} mW")
     return 0
 
 

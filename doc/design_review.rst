@@ -7,7 +7,11 @@ after the first layout, gave R10 to R14; nothing was run for it. A reading of th
 closure and the north revision, against the requirements and the landed layout, gave C1 to C4.
 A reading of the plan's section on the fourth clock structure, against the requirements, the
 Liberty tables of the ss and typical corners, the run records and the flow's clock scripts, gave
-D1 to D4. Each finding came with a failing case. The plan and this specification were corrected for each.
+D1 to D4. A reading of the plan's section on power recovery, against the requirements, sign-off's
+power table of release 1.1, the Liberty tables of the ss and typical corners and the flow's clock
+and repair scripts, gave E1 to E5. A review of clock gates on the SRAM ports, proposed during the
+recovery, against the requirements, the specification, the RTL and the macros' views and netlists,
+gave P1 to P4. Each finding came with a failing case. The plan and this specification were corrected for each.
 The table records the findings, their fixes, and the test or run that covers each. A test named
 here that has not passed yet stands in the pending list.
 
@@ -273,3 +277,87 @@ here that has not passed yet stands in the pending list.
        sign-off command's equivalence check proves the trial's netlist and the final one.
      - The sign-off command's equivalence check on the netlists of the tree stage of trial 6 and
        of d24f07f, before routing (``--only equiv``, 6 of 6 items each), and in the whole runs.
+   * - E1
+     - The 414 ``clkbuf_16`` drivers of the ring carry 0.011 to 0.088 pF, and 400 of them exceed
+       the 0.04 pF that a ``sdlclkp_4`` may drive directly. A gate copy in a driver's place gives
+       150 to 264 ps at typical before any wire, and no later repair can split a gate's net.
+     - high
+     - The ring's gate comes first, split into copies of 0.04 pF or less that drive their
+       registers directly, and the lane array's last stages are drawn again. Sizing and balancing
+       follow on what remains.
+     - The clock check on the routed trial: 847 ring copies at 0.016 to 0.036 pF, every direct
+       gate within 0.04 pF, at most twelve loads on a last stage (``make check-clock``, trial 20,
+       ``runs/power_recovery.rst``), and sign-off's clock-pin slew of the release runs.
+   * - E2
+     - A ``clkinv_16`` input is 38 fF, and the ``clkdlybuf4s`` cells of size 1 give 0.56 to
+       0.62 ns of slew into it at ss, over the 0.5 ns that sign-off's electrical check holds.
+     - high
+     - Ahead of a drawn stage only ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkbuf_2``,
+       ``clkbuf_8`` and ``clkbuf_16`` stand, each timed at its load.
+     - Sign-off's electrical check, with no pin over its limit (trial 20 and the release runs),
+       and the per-level table of the clock check.
+   * - E3
+     - The routed repair splits a leaf whose sink slew exceeds 0.225 ns at ss, so a driver sized
+       to 150 ps at typical becomes two ``clkbuf_16`` and its last stage can pass twelve loads.
+     - medium
+     - Drivers and leaves are sized to 0.18 ns at ss on the placed estimate, the builder's
+       leaves hold at most 24 sinks, and the routed repair sizes a ``clkbuf`` leaf up one step
+       before it splits one.
+     - The routed repair split no leaf in trial 20 (six in release 1.1), and no last stage holds
+       more than twelve loads.
+   * - E4
+     - The tolerance applies to the latest sink below each input, sinks below one input spread
+       by about 0.08 ns, and the routed trim leaves gaps that it cannot fill, so 0.40 ns gives
+       about 0.48 ns of skew. Unpadding the ring moves the mean arrival.
+     - medium
+     - A tolerance of 0.30 ns, with the skew and the tracking port registers' offset from the mean
+       read on the extracted tree, and hold at ff before and after.
+     - The clock check on the routed trials (trial 20: skew 0.386 ns, port registers -0.070 to
+       +0.067 ns; trial 14 read 0.513 ns and was fixed in the routed trim), and hold at ff of the
+       release runs against +0.068 ns in release 1.1.
+   * - E5
+     - A smaller buffer cuts a driver's internal power by three quarters only as a ``clkbuf_4``,
+       which meets the slew below about 0.035 pF. The 26 mW tree target needed nearly every delay
+       cell removed.
+     - medium
+     - The tree's share is restated from Liberty and the first trial, near 30 mW. The goal stays
+       on sign-off's total, at most 176 mW.
+     - The project's table by class: the ``smp_clk`` tree 34.6 mW in release 1.1, 34.3 mW in
+       trial 5 and 30.8 mW in trial 20 (runs ``power-r11``, ``power-t5``, ``power-t20``).
+   * - P1
+     - With an AND-type gate the macro's clock is parked low after the last selected edge. The
+       macro's control logic builds the wordline enable from the inverted clock and a chip
+       select that only a rising edge clears, so the last row read keeps its wordline on, with
+       precharge off, while the port is idle. In the FFT the row read last in a stage is written
+       on port 0 six edges later, and a bank's read port stays parked through the next record. The
+       simulation model cannot show it.
+     - high
+     - Each port would need one trailing deselected edge, enabled by the select or its copy one
+       edge later. The change is withdrawn from release 1.2.
+     - Trial 17 (133.6 mW, run ``power-t17``) is not part of the release. A later attempt needs an
+       assertion that every selected edge is followed by another, and a circuit check of the
+       macro's control logic.
+   * - P2
+     - The read gates' enable is the realignment unit's bank decode, whose path to the chip
+       select had +0.784 ns at ss. At the gate's latch, with the gate's earlier clock and its
+       setup, about +0.07 ns would remain.
+     - medium
+     - The read gates would take an enable from registers only. Withdrawn with P1.
+     - Not run.
+   * - P3
+     - An ABORT in the search phase stops the search clock while the bank and FFT-buffer selects
+       are high, so they stay high into the next record window. A gate would then pass every edge
+       there, and a bank's read port reads a word that the combine unit writes on the same edge.
+       The selects already stay high this way without the gates.
+     - low
+     - The search units' selects would be qualified by a search flag on the free-running clock.
+       Withdrawn with P1, and the held selects remain as in release 1.1.
+     - Found by reading the RTL and not run: the bench aborts the search by reset, not by ABORT.
+       It stands in the README's open items.
+   * - P4
+     - The saving comes from the macros' typical views, which charge every edge the same energy
+       (13.81 pJ a bank pin, 9.59 pJ an FFT-buffer pin), while the macros' netlists do far less
+       on a deselected edge.
+     - low
+     - Any figure from the change is stated as an estimate on the macros' views.
+     - Run ``power-t17``: the macros' Liberty power fell from 42.60 to 0.44 mW.

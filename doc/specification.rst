@@ -361,7 +361,9 @@ Lane array
 ~~~~~~~~~~
 
 Each lane has one adder for I and one for Q, and a four-deep ring of 24-bit words that rotates once
-a cycle during the four cycles of a sample. The first sample of a block adds to zero. After the last
+a cycle during the four cycles of a sample. The ring's clock comes from a gate on the group's
+``pair_enable`` register, one for each group of eight lanes, so the ring stops in the search and
+between dwells. The first sample of a block adds to zero. After the last
 sample of a block the ring is copied into a shadow ring, and the shadow rings of all lanes form one
 chain that shifts into the combine unit, one (phase, sideband) pair a cycle, lane 0 first. The
 drain takes ``4*LANES`` cycles plus the pipeline, which fits inside the shortest block of 64
@@ -418,43 +420,50 @@ the register domain was tried and removed, because it could resolve a cycle apar
 synchronizer and leave a request untaken. The interface document states what a reset of one
 domain alone does.
 
-The ``smp_clk`` tree is drawn in ``clkinv_16`` stages from the pin down to every clock gate,
-group driver and SRAM clock pin. Clock gates are split by location. In row A, the south strip and
-the east strip each copy drives its registers directly with at most 0.04 pF of load, and elsewhere
-a copy drives at most 48 registers within 250 um through one level of the tree builder. Every
-group of ungated registers has a ``clkbuf_16`` driver that drives it directly with at most
-0.11 pF. Gates, drivers and SRAM clock pins within 300 um, at most twelve, share a last drawn
-stage. Above the last stages, a stage at the pin feeds the north region and a second drives a
-trunk down the B5 and B6 channel to a root over row B, whose stages below row B start the
-central channel with the east strip and row A with the south strip. No drawn stage drives more
-than four drawn stages or 0.3 pF of pins and double-width wire, so repeaters stand at most about
-1 mm apart. Every path passes an even number of inverters, so every sink is clocked on the
-rising edge, and a last stage that would stand behind an odd count takes one more stage. Gates,
-drivers and SRAM pins are balanced by delay cells on their measured arrival, once on the
-placement's estimate and once more on the routed wires. The figures below are taken from the
-routed tree of commit d24f07f (run ``clock-tree-inverting``) at ss with the maximum RC and
-derates off, over the latest sink of each last stage that has no delay cell above it:
+The ``smp_clk`` tree is drawn in inverter stages from the pin down to every clock gate, group
+driver and SRAM clock pin. Clock gates are split by location. The lane ring's gates, and every
+gate in row A, the south strip and the east strip, are split into copies that drive their
+registers directly with at most 0.04 pF of load, a ``sdlclkp_2`` where the load is within
+0.02 pF. Elsewhere a copy drives at most 48 registers within 250 um through one level of the
+tree builder, whose leaves hold at most 24 registers. Every group of ungated registers has a
+``clkbuf_4``, ``_8`` or ``_16`` driver, sized to its load, that drives it directly with at most
+0.11 pF. Gates, drivers and SRAM clock pins within 300 um, at most twelve of one kind, share a
+last drawn stage, and the drivers of the tracking port registers have last stages of their own.
+Above the last stages, a stage at the pin feeds the north region and a second drives a trunk
+down the B5 and B6 channel to a root over row B, whose stages below row B start the central
+channel with the east strip and row A with the south strip. No drawn stage drives more than four
+drawn stages or 0.3 pF of pins and double-width wire, so repeaters stand at most about 1 mm
+apart. Stages are ``clkinv_16``, or ``clkinv_8`` where their estimated load is within 0.15 pF.
+Every path passes an even number of inverters, so every sink is clocked on the rising edge, and
+a last stage that would stand behind an odd count takes a ``clkinv_4`` ahead of it. An early
+branch takes a delay cell at its highest input whose sinks all arrive more than 0.30 ns before
+the latest, once on the placement's estimate and once more on the routed wires. The tracking
+port registers are held apart from that balance and brought to the mean arrival by the size of
+their last stages and drivers and by delay cells. The figures below are taken from the routed
+tree of commit 3d8c804 (run ``release-base-1.2``'s layout) at ss with the maximum RC and derates
+off, over the latest sink of each last stage:
 
 ====================================================  ==============
 level                                                 ns
 ====================================================  ==============
-pin to the last drawn stage (five or seven stages)    1.60 to 2.15
-last drawn stage to gate, driver or SRAM clock pin    0.12 to 0.58
-gate or driver to register, driving directly          0.40 to 0.42
-gate copy to register through one builder level       0.75 to 0.83
-insertion delay, every sink                           2.70 to 3.02
+pin to the last drawn stage (five or seven stages)    1.40 to 2.67
+last drawn stage to gate, driver or SRAM clock pin    0.06 to 0.88
+gate or driver to register, driving directly          0.19 to 0.44
+gate copy to register through one builder level       0.56 to 0.94
+insertion delay, every sink                           2.50 to 2.89
 ====================================================  ==============
 
 The insertion delay must not exceed 3.5 ns and the skew 0.6 ns. The tree is built for 3.3 ns
 and 0.45 ns, so that a revision made on the routed layout with the tree frozen keeps margin, and
-it meets both with 0.32 ns of skew. The tracking port registers are clocked within 0.07 ns of the
+it meets both with 0.39 ns of skew. The tracking port registers are clocked within 0.07 ns of the
 mean arrival, which the port budgets count from.
 ``reg_clk`` has a tree of its own from the builder.
 
 Full scan uses sdfxtp and sdfrtp flops in 16 chains: 15 on ``smp_clk`` and one on ``reg_clk``.
 No chain mixes domains or ends on a synchronizer's first stage. Clock gates are sdlclkp cells with
-SCE on ``scan_en``. They gate the shadow rings, the code delay line (sample strobe), the search
-units (search phase) and the register file (write strobe).
+SCE on ``scan_en``. They gate the accumulator rings (``pair_enable``), the shadow rings, the
+code delay line (sample strobe), the search units (search phase) and the register file (write
+strobe).
 
 ============  =============  ===========  ===========================================
 mode          ``scan_mode``  ``scan_en``  timed

@@ -55,3 +55,7 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "release-base-1.1", "0f7bd92 (layout of d24f07f)", "sign-off, release bars", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"
    "release-north-1.1", "0f7bd92 (layout of d24f07f)", "north revision, sign-off, release bars", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"
    "record-base-whole", "452522e (layout of d24f07f)", "sign-off, record renewed", "+0.712", "0", "+0.068 (ff)", "0", "0", "7,816,489 (core)", ":doc:`signoff_inverting`"
+   "function-ring-gate", "4c1fe73", "RTL: bench, coverage, mutants", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`rtl_freeze`"
+   "power-r11", "68969c9 (layout of d24f07f)", "sign-off, power only: 188.04 mW", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`power_recovery`"
+   "power-recovery-trials", "4c1fe73 to 3d8c804", "GDS, clock check, partial sign-off, power", "+0.455 (trial 20)", "0", "+0.041 (ff, trial 20)", "0", "n/a", "n/a", ":doc:`power_recovery`"
+   "power-t17", "4c1fe73 with SRAM port gates, not committed", "GDS, power only: 133.63 mW (withdrawn)", "n/a", "n/a", "n/a", "0", "n/a", "n/a", ":doc:`power_recovery`"

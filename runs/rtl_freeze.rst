@@ -29,3 +29,20 @@ of the review fixes lists them. The RTL now stands at commit bdac2a9: 35,686 log
 branches, and catch 29 of 30 mutants over all modules and 16 of 20 in control logic (run
 ``signoff-review-fixes``). Among the uncovered lines are the saturation arms of the combine unit's
 scaling, which no case drives into saturation.
+
+Power recovery
+--------------
+
+Sign-off's power table of release 1.1 put 36.2 mW in the lane ring's 6,144 enable flops, which
+were clocked on every edge. Commit 4c1fe73 gives each group of eight lanes a ring gate on
+``pair_enable`` beside its delay-line and shadow gates, and the ring flops become plain flops.
+The power table is the reason for this change after the freeze, and the RTL is frozen again at
+4c1fe73. On it the locked bench passes unchanged (16 of 16 items), its runs cover 99.74% of the
+lines and 98.87% of the branches, and they catch 29 of 30 mutants over all modules and 16 of 20
+in control logic, with the same five survivors as before (run ``function-ring-gate``). Sign-off's
+equivalence check proves the netlists of the release runs against this RTL. The synthesized
+design has 35,666 cells (sign-off's ``synth_cells``).
+
+Clock gates on the SRAM ports were tried on top of 4c1fe73 (trial 17 of
+``runs/power_recovery.rst``), and withdrawn after the review findings P1 to P4. The RTL of
+release 1.2 does not contain them.

@@ -1,0 +1,137 @@
+Power recovery, release 1.2
+===========================
+
+Release 1.1 drew 188.0 mW over the workload's record window (run ``release-base-1.1``), where
+the limits now ask for at most 176.0 mW. The project's table by class (``make power-classes``,
+``checks/power_classes.py``) reads sign-off's power table of a ``--only power`` run in a folder of
+its own. Each step below was judged on that table and on the clock check before the next. Power
+is at typical, 1.80 V, 25 C. The totals add the 44 mW that the limits assume for the macros to the
+Liberty power, as sign-off's ``power_mw`` does.
+
+Release 1.1 against the final layout
+-------------------------------------
+
+Run ``power-r11`` is a ``--only power`` run on the layout of d24f07f (``build/`` of release 1.1,
+at 68969c9). Run ``power-t20`` is the same on trial 20, whose flow is that of commit 3d8c804, and
+a clean rebuild at that commit gave the same routed DEF.
+
+.. csv-table::
+   :header: "class", "instances, 1.1", "mW, 1.1", "instances, 1.2", "mW, 1.2"
+   :widths: 34, 12, 10, 12, 10
+
+   "lane ring flops", "6,144", "36.22", "6,144", "28.51"
+   "lane shadow flops", "6,144", "12.67", "6,144", "12.59"
+   "other flops", "3,191", "5.21", "3,191", "5.20"
+   "combinational", "37,698", "12.37", "35,776", "11.97"
+   "SRAM macros (Liberty)", "10", "42.60", "10", "42.60"
+   "drawn stages", "277", "8.14", "425", "8.54"
+   "clock gates", "302", "1.63", "1,165", "12.02"
+   "group drivers", "482", "13.49", "83", "2.19"
+   "clock delay cells", "1,151", "5.89", "628", "3.89"
+   "tree builder's buffers on ``smp_clk``", "435", "5.46", "487", "4.12"
+   "``reg_clk`` tree", "17", "0.36", "14", "0.16"
+   "``smp_clk`` tree (five classes above)", "2,647", "34.61", "2,788", "30.76"
+   "Liberty total", "", "144.04", "", "131.80"
+   "with 44 mW assumed for the macros", "", "188.04", "", "175.80"
+
+The clock gates of 1.2 are 847 ring copies and 318 other gates and copies (121 ``sdlclkp_2``,
+1,044 ``sdlclkp_4``). The drivers are 51 ``clkbuf_16``, 26 ``clkbuf_8`` and 6 ``clkbuf_4``, in
+place of 482 ``clkbuf_16``. The builder's leaves are 434 ``clkbuf_8``, 28 ``clkbuf_16`` and 25
+``clkbuf_4``, in place of 434 ``clkbuf_16``. The drawn stages are 263 ``clkinv_8``, 84
+``clkinv_16`` and 78 ``clkinv_4`` (parity stages). The routed repair split no leaf, against six in
+release 1.1.
+
+Steps
+-----
+
+The ring's gate (E1). The RTL change of 4c1fe73 gives each group of eight lanes a ring gate on
+``pair_enable``, and its 6,144 flops became plain scan flops. ``pair_enable`` is high through the
+record, so the ring's clock still runs there, and the saving is the flop's own: 36.2 to 28.5 mW.
+The gate is split into copies that drive their registers directly within 0.04 pF. The group
+drivers that the ring had (414 ``clkbuf_16``) are gone, but 847 gate copies draw 9.8 mW, where
+the plan expected about 520 copies. The ring flops are interleaved with the lane's adders and the
+shadow ring, so about seven of them share 0.04 pF (0.016 to 0.036 pF extracted, 0.025 pF on
+average).
+
+Drivers and leaves (E3, E5). Group drivers take ``clkbuf_4``, ``_8`` or ``_16`` by estimated
+load, and the builder's leaves start at ``clkbuf_4``; both are sized up while their clock pins
+read over 0.18 ns at ss on the placed estimate. The routed repair sizes a ``clkbuf`` leaf up one
+step before it splits one. Trial 9 read 143 ps of clock-pin slew at typical at a builder leaf of
+28 sinks, so the builder now makes leaves of at most 24.
+
+Balancing (E2, E4). Delay goes at the highest input whose sinks are all early by more than
+0.30 ns. Ahead of a drawn stage only ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkbuf_2``,
+``clkbuf_8`` or ``clkbuf_16`` stand, and last stages are formed per kind of load, so that a
+stage whose loads are all early takes one cell. Delay cells fell from 1,151 to 628, of which
+489 are ``clkbuf_2`` ahead of single gates whose stage is not early enough for a stage cell.
+
+Lighter stages. The drawn stages' inputs were half of their switching power, so a stage whose
+estimated load stays within 0.15 pF is a ``clkinv_8`` and a parity stage a ``clkinv_4``: drawn
+stages 11.1 to 9.1 mW between trials 9 and 13.
+
+Tracking port registers. With a tolerance of 0.30 ns the port registers' drivers landed up to
+0.16 ns from the mean arrival, and a delay cell, about 0.21 ns in place, is too coarse for the
+0.1 ns they keep. Their drivers now have last stages of their own and stay out of the tree's
+balance. A pass before routing and again on the extracted wires tries each size of those stages
+with the best driver size and delay cell for every driver below, and keeps the nearest.
+
+Data path (step 5). ``repair_timing -recover_power 100`` with no setup margin after the tree
+(trial x2, on the layout of trial 9) took the combinational class from 11.82 to 11.59 mW and
+sign-off's setup slack at ss from +0.587 to +0.296 ns. A margin of 0.45 ns upsized 2,411 cells
+(trial x1). Neither was kept, because 0.23 mW does not pay for 0.29 ns of the margin that the
+plan keeps for later changes.
+
+SRAM port clocks (trial 17, withdrawn). The macros' views charge each clock pin the same energy
+on every edge, selected or not, and the banks' read ports and both FFT buffers are idle in the
+record window. A clock gate on each macro port, enabled by its select, took the macros from 42.60
+to 0.44 mW and the total to 133.6 mW (run ``power-t17``). The change was reviewed before it could
+land (findings P1 to P4 of the design review): with the clock parked low the macro's wordline
+stays on for the last row it read, which the simulation model cannot show, and the read select's
+path into the gate left about 0.07 ns at ss. It is not part of release 1.2.
+
+Trials
+------
+
+Each trial ran from placement to the routed repair. Clock figures are the clock check on the
+routed layout with the maximum RC (``make check-clock``), port registers against the mean arrival.
+Delay cells are the counts that the flow logged before routing and in the routed trim. Power is
+sign-off's ``power_mw`` of a ``--only power`` run of the trial (runs ``power-t5`` to ``power-t20``),
+where one was made.
+
+.. csv-table::
+   :header: "trial", "change", "routed (ns)", "skew", "port registers", "delay cells, placed + routed", "mW"
+   :widths: 5, 41, 13, 7, 14, 8, 8
+
+   "1", "ring copies direct, drivers by load, balance from the pin", "not routed", "", "", "109 + 0", ""
+   "2", "balance below inputs that are not early, last stages per kind", "2.501 to 2.915", "0.414", "-0.156 to +0.068", "599 + 4", ""
+   "3", "tracking port pass, direct gate load 0.037 pF", "2.516 to 2.904", "0.388", "-0.088 to +0.035", "526 + 8", ""
+   "4", "clock pins from Liberty, 0.038 pF", "global route overflow", "", "", "796", ""
+   "5", "stage cells at no margin, ``clkbuf_16`` ahead of stages", "2.368 to 2.774", "0.406", "-0.036 to +0.097", "369 + 23", "179.35"
+   "7", "gate leaf, leaf slew 0.16 ns", "2.334 to 2.791", "0.458", "-0.102 to +0.093", "416 + 32", ""
+   "9", "parts cut to their load, ``sdlclkp_2``, port sizes", "2.454 to 2.797", "0.343", "-0.006 to +0.076", "444 + 92", "178.35"
+   "10", "``clkinv_8`` last stages, ``clkinv_4`` parity", "2.422 to 2.778", "0.356", "-0.079 to +0.099", "370 + 113", ""
+   "13", "port last stages, ports out of the balance", "2.580 to 2.979", "0.398", "-0.018 to +0.056", "306 + 118", "175.85"
+   "14", "neighbouring parts joined", "2.479 to 2.992", "0.513", "-0.072 to +0.048", "344 + 118", ""
+   "15", "routed trim in two rounds, 0.05 ns ahead of stages", "2.633 to 2.992", "0.359", "-0.076 to +0.045", "344 + 85", "175.74"
+   "16", "light stages above the last ones ``clkinv_8``, ``sdlclkp_2`` to 0.02 pF", "2.643 to 3.016", "0.372", "-0.032 to +0.100", "386 + 181", "175.62"
+   "17", "SRAM port gates (withdrawn)", "2.453 to 2.834", "0.381", "-0.084 to +0.058", "397 + 140", "133.63"
+   "19", "half-perimeter floor on the load estimate", "2.498 to 2.888", "0.390", "-0.058 to +0.107", "383 + 242", ""
+   "20", "port stage sizes tried with every driver below", "2.501 to 2.887", "0.386", "-0.070 to +0.067", "383 + 244", "175.80"
+
+Trial 4 overflowed at the channel between banks 2 and 3 with 796 delay cells. Trial 8 ran while a
+second make touched the same build and is not counted. Trial 14 lost a routed trim at two last
+stages of lane 24, which the flow's extraction read 0.05 ns nearer the latest sink than the check
+did, so the routed trim now runs two rounds with less margin ahead of drawn stages. Trial 19 left
+three port drivers 0.104 to 0.107 ns late after the cells of the pass before routing; trial 20's
+pass takes those cells out first and sizes the port stages.
+
+Partial sign-off of trial 20 (``--only slack,electrical,clocks``): setup +0.455 ns at ss, hold
++0.041 ns at ff (a ring shift, ``ring_q[3]`` to ``ring_q[2]`` of lane 14), clock-pin slew
+113.1 ps at typical, port skew 0.135 ns, no electrical violation.
+
+What was not done
+-----------------
+
+The data-path step was tried and not kept. Delay cells ahead of single gates remain (489
+``clkbuf_2``), because the smallest cell that may stand ahead of a drawn stage takes 0.33 ns.
+The SRAM port gates are withdrawn until their findings are fixed.

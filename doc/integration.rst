@@ -141,25 +141,25 @@ Clocks
 ------
 
 ``smp_clk`` enters on the north edge above the channel between B5 and B6. The tree is drawn in
-``clkinv_16`` stages, each driving at most four stages and 0.3 pF. One stage at the pin feeds
-the north region, and a second drives a trunk down that channel to a root over row B, whose
-stages below row B feed the central channel, the east strip and row A. Every path passes an even
-number of inverters and ends in a last stage that drives up to twelve clock gates, drivers of
-ungated registers and SRAM clock pins. The drawn nets use a double-width, double-spacing rule
-on met3 and met4. No clock cell lies over a macro. ``reg_clk`` has a tree of its own. The figures
-below are measured by ``make check-clock`` at the slow corner with the maximum RC and derates
-off, over every sink, SRAM pins included (layout of commit d24f07f, run
-``clock-tree-inverting``):
+inverter stages (``clkinv_16``, or ``clkinv_8`` where lightly loaded), each driving at most four
+stages and 0.3 pF. One stage at the pin feeds the north region, and a second drives a trunk down
+that channel to a root over row B, whose stages below row B feed the central channel, the east
+strip and row A. Every path passes an even number of inverters and ends in a last stage that
+drives up to twelve clock gates, drivers of ungated registers or SRAM clock pins. The drawn nets
+use a double-width, double-spacing rule on met3 and met4. No clock cell lies over a macro.
+``reg_clk`` has a tree of its own. The figures below are measured by ``make check-clock`` at the
+slow corner with the maximum RC and derates off, over every sink, SRAM pins included (layout of
+commit 3d8c804, run ``release-base-1.2``):
 
 =============  ======  ==========================  =========  ======
 clock          sinks   insertion delay (ns)        skew (ns)  limit
 =============  ======  ==========================  =========  ======
-``smp_clk``    15,404  2.697 to 3.016              0.319      3.5 ns, 0.6 ns
-``reg_clk``    95      1.879 to 2.080              0.201      3.5 ns, 0.6 ns
+``smp_clk``    15,404  2.501 to 2.887              0.386      3.5 ns, 0.6 ns
+``reg_clk``    95      1.193 to 1.262              0.070      3.5 ns, 0.6 ns
 =============  ======  ==========================  =========  ======
 
-The mean ``smp_clk`` arrival is 2.835 ns, and the 118 tracking port registers are clocked from
-0.066 ns before it to 0.025 ns after it.
+The mean ``smp_clk`` arrival is 2.646 ns, and the 118 tracking port registers are clocked from
+0.070 ns before it to 0.067 ns after it.
 
 The tracking bank's registers must be clocked at about the insertion delay of the tracking port
 registers, which the hand-off Liberty states as the clock-to-output and setup of the ``trk_*``
@@ -176,11 +176,30 @@ each rail is the block's own share: the top level's drop comes on top of it, so 
 budgeted together.
 
 The block's power is taken from the bench's sustained workload in two windows, because the lane
-array works only while a dwell records. Over the record, with samples at the full rate, it draws
-about 188 mW, of which 35 mW in the clock tree, and over the search about 157 mW. Both include the
-4 mW of each bank and 6 mW of each FFT buffer that the specification assumes, and the static drop
-is 0.05% of the supply in both (run ``release-base-1.1``, estimates with typical SRAM views). The
-north revision draws the same within 0.01 mW.
+array works only while a dwell records. Both include the 4 mW of each bank and 6 mW of each FFT
+buffer that the specification assumes, and are estimates, because the SRAM views are typical
+only (run ``release-base-1.2``):
+
+==========================  ==========  ============  ===============
+window                      power (mW)  of it, clock  static drop
+==========================  ==========  ============  ===============
+record, samples at full     175.8       30.8          0.046%
+search                      120.7       19.6          0.046%
+==========================  ==========  ============  ===============
+
+The clock figure is the ``smp_clk`` tree from the project's table by class (``make
+power-classes``). The north revision draws the same within 0.01 mW.
+
+The workload records blocks of 64 samples, the shortest that the specification allows, so the
+shadow rings take a block's sums and drain into the combine unit every 256 cycles, and their
+gated clock runs 132 cycles of 256. At the specification's 81,840 samples a block they do so once
+in 327,360 cycles. Scaling the power of the shadow gates' clock trees and of the registers they
+clock by that share, and leaving every other instance as in the record window, gives about
+159 mW over a dwell at the specification's block length (``make power-operation``, on the
+table of run ``release-base-1.2``). The estimate leaves the gate copies as measured, because their
+clock pins run every cycle, and it also leaves the combine unit's activity during the drain as
+measured, so it is high. The ring's gate stops the lane array's accumulators in the search, which
+is why the search draws 36 mW less than in release 1.1.
 
 Test
 ----

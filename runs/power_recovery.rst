@@ -129,6 +129,57 @@ Partial sign-off of trial 20 (``--only slack,electrical,clocks``): setup +0.455 
 +0.041 ns at ff (a ring shift, ``ring_q[3]`` to ``ring_q[2]`` of lane 14), clock-pin slew
 113.1 ps at typical, port skew 0.135 ns, no electrical violation.
 
+Release runs
+------------
+
+``make signoff SIGNOFF_FLAGS=--release`` found the layout stages up to date (synthesis ran again
+and wrote the same netlist) and gave ``SIGNOFF PASS quail_acq: 30 passed`` (run
+``release-base-1.2``) with ``power_mw`` 175.8 mW against the goal of 176.0 mW. Over the search
+window the base draws 120.7 mW (156.7 mW in release 1.1), because the ring's gate stops the
+accumulators there, and the drop is 0.046% of the supply in both windows (estimates with typical
+SRAM views). Shift setup is +13.723 ns and clock-pin slew 113.1 ps at typical.
+
+The ten worst setup endpoints at ss and hold endpoints at ff of the functional mode, from the
+run's timing:
+
+.. csv-table::
+   :header: "setup at ss (ns)", "endpoint", "class"
+   :widths: 12, 60, 20
+
+   "+0.455", "``u_fft.difference_i[15]`` from ``u_fft.data_word[16]``", "FFT"
+   "+0.549", "``u_code.code_carry`` from ``u_reg_file.cfg_code_freq[0]``", "code NCO"
+   "+0.626", "``u_realign.product_qc[16]`` from ``u_realign.word_window``", "dechirp"
+   "+0.631", "``u_code.code_acc[26]`` from ``u_reg_file.cfg_code_freq[0]``", "code NCO"
+   "+0.631", "``u_fft.partial_q_high[18]`` from ``u_fft.factor_q[9]``", "FFT"
+   "+0.640", "``u_realign.load_data[31]`` from ``u_realign.product_qs[1]``", "dechirp"
+   "+0.644", "``u_fft.difference_i[16]`` from ``u_fft.upper_word[16]``", "FFT"
+   "+0.654", "``u_realign.product_qs[16]`` from ``u_realign.word_window``", "dechirp"
+   "+0.668", "``u_fft.partial_i_low[24]`` from ``u_fft.difference_i[1]``", "FFT"
+   "+0.669", "``u_fft.partial_q_high[19]`` from ``u_fft.factor_q[9]``", "FFT"
+
+.. csv-table::
+   :header: "hold at ff (ns)", "endpoint", "class"
+   :widths: 12, 60, 20
+
+   "+0.041", "``g_lane[14].u_lane.ring_q[2][9]`` from ``ring_q[3][9]``", "lane ring"
+   "+0.047", "``g_lane[14].u_lane.ring_q[1][11]`` from ``ring_q[2][11]``", "lane ring"
+   "+0.057", "``g_lane[31].u_lane.ring_q[2][10]`` SCD from ``g_lane[30].u_lane.shadow_i[1][23]``", "lane scan input"
+   "+0.058", "``g_lane[27].u_lane.ring_q[2][9]`` from ``ring_q[3][9]``", "lane ring"
+   "+0.058", "``g_lane[9].u_lane.ring_q[0][9]`` from ``ring_q[1][9]``", "lane ring"
+   "+0.058", "``g_lane[11].u_lane.ring_i[0][11]`` from ``ring_i[1][11]``", "lane ring"
+   "+0.060", "``u_reg_file.cfg_prn_a[7]`` SCD from ``u_reg_file.cfg_code_freq[7]``", "register file scan input"
+   "+0.060", "``g_lane[30].u_lane.ring_i[1][0]`` SCD from ``ring_i[0][0]``", "lane scan input"
+   "+0.062", "``g_lane[14].u_lane.ring_q[2][9]`` SCD from ``ring_q[3][9]``", "lane scan input"
+   "+0.063", "``g_lane[27].u_lane.shadow_i[1][0]`` from ``shadow_i[2][0]``", "lane shadow ring"
+
+The lane endpoints are under ``u_lane_array``. The ring's shifts now lead the hold list, because
+two neighbouring words of a ring can hang on two gate copies: the worst launches from copy 183 of
+group 1's ring gate and captures on copy 184, whose clock arrives 0.15 ns later at ff with
+derates (from the run's hold report). Hold at ff fell from +0.068 to +0.041 ns. The tracking sample
+inputs read +0.134 ns (+0.097 ns in release 1.1). The realignment address, from the drift
+register through the bank decode to the chip select of bank 4, reads +0.981 ns at ss, against
++0.784 ns in release 1.1.
+
 What was not done
 -----------------
 

@@ -77,3 +77,9 @@ max = 1100
 figure = "die_area_um2"
 min = 7800000
 max = 7960000
+
+# power over the workload's record window at typical, macro estimates
+# included, as the base's limits hold it for release 1.2
+[[goal]]
+figure = "power_mw"
+max = 176.0

@@ -59,3 +59,8 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "power-r11", "68969c9 (layout of d24f07f)", "sign-off, power only: 188.04 mW", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`power_recovery`"
    "power-recovery-trials", "4c1fe73 to 3d8c804", "GDS, clock check, partial sign-off, power", "+0.455 (trial 20)", "0", "+0.041 (ff, trial 20)", "0", "n/a", "n/a", ":doc:`power_recovery`"
    "power-t17", "4c1fe73 with SRAM port gates, not committed", "GDS, power only: 133.63 mW (withdrawn)", "n/a", "n/a", "n/a", "0", "n/a", "n/a", ":doc:`power_recovery`"
+   "record-1.2", "a1633cb (layout of 3d8c804)", "sign-off, partial, record renewed (both revisions)", "+0.455", "0", "+0.041 (ff)", "0", "n/a", "7,816,489 (core)", ":doc:`power_recovery`"
+   "release-base-1.2", "e850033 (layout of 3d8c804)", "sign-off, release bars", "+0.455", "0", "+0.041 (ff)", "0", "0", "7,816,489 (core)", ":doc:`power_recovery`"
+   "views-1.2", "e850033 (layout of 3d8c804)", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`power_recovery`"
+   "release-north-1.2", "e850033 (layout of 3d8c804)", "north revision, sign-off, release bars", "+0.455", "0", "+0.041 (ff)", "0", "0", "7,816,489 (core)", ":doc:`power_recovery`"
+   "north-goals", "d8b6848 (layout of 3d8c804)", "north revision, sign-off, partial (goals with power)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`power_recovery`"

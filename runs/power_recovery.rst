@@ -44,6 +44,26 @@ release 1.1.
 Steps
 -----
 
+The table by class after each step that had a power run, counts in parentheses. Trial 5 has the
+ring's gate, the drivers sized to their load and the balance from the pin; trial 9 the parts cut
+to their load and ``sdlclkp_2`` copies; trial 13 the lighter stages and the port stages; trial 20
+the port stage sizes and the routed trim in two rounds. The routed repair split one leaf in
+trials 5 and 9 and none in trials 13 and 20.
+
+.. csv-table::
+   :header: "class (mW)", "1.1", "trial 5", "trial 9", "trial 13", "trial 20"
+   :widths: 30, 12, 12, 12, 12, 12
+
+   "lane ring flops", "36.22", "28.53", "28.50", "28.51", "28.51"
+   "combinational", "12.37", "11.96", "11.82", "12.01", "11.97"
+   "drawn stages", "8.14 (277)", "11.51 (424)", "11.11 (428)", "9.13 (432)", "8.54 (425)"
+   "clock gates", "1.63 (302)", "13.38 (1,351)", "12.12 (1,171)", "12.10 (1,171)", "12.02 (1,165)"
+   "group drivers", "13.49 (482)", "2.25 (97)", "2.34 (95)", "2.31 (95)", "2.19 (83)"
+   "clock delay cells", "5.89 (1,151)", "3.06 (396)", "3.79 (541)", "3.11 (436)", "3.89 (628)"
+   "builder's buffers", "5.46 (435)", "4.11 (432)", "4.12 (437)", "4.12 (487)", "4.12 (487)"
+   "``smp_clk`` tree", "34.61", "34.31", "33.48", "30.78", "30.76"
+   "total", "188.04", "179.35", "178.35", "175.85", "175.80"
+
 The ring's gate (E1). The RTL change of 4c1fe73 gives each group of eight lanes a ring gate on
 ``pair_enable``, and its 6,144 flops became plain scan flops. ``pair_enable`` is high through the
 record, so the ring's clock still runs there, and the saving is the flop's own: 36.2 to 28.5 mW.
@@ -139,8 +159,18 @@ window the base draws 120.7 mW (156.7 mW in release 1.1), because the ring's gat
 accumulators there, and the drop is 0.046% of the supply in both windows (estimates with typical
 SRAM views). Shift setup is +13.723 ns and clock-pin slew 113.1 ps at typical.
 
+``make north`` remade the north revision on the new base. Its whole run gave ``SIGNOFF PASS
+quail_acq_north: 31 passed`` (run ``release-north-1.2``) with 54 touched instances against 1,500.
+The change sized 42 tracking output drivers and spliced 125 routed nets. At 65% of the period the
+tracking paths keep +1.753 ns (inputs) and +1.945 ns (outputs) at ss, and +0.089 ns and
++0.245 ns of hold at ff. The clock comparison passes with 8.0 ps of arrival difference at
+``u_track_port.sample_data[11]`` (1.2 ps in release 1.1) and 0.9 ps of slew, against 10 ps. The
+pin order, the latency of 8 edges and the flush of all 16 chains pass on its netlist. The north
+revision's own limits did not yet hold the power goal when its whole run was made, so it was
+added and checked in run ``north-goals`` (``--only bench,placement,frozen,power,goals``).
+
 The ten worst setup endpoints at ss and hold endpoints at ff of the functional mode, from the
-run's timing:
+base's run's timing:
 
 .. csv-table::
    :header: "setup at ss (ns)", "endpoint", "class"

@@ -10,95 +10,124 @@ in `doc/interface.rst`.
 
 <img src="doc/images/routed.png" alt="routed layout" width="480">
 
-The routed block: eight record banks in two rows around the central channel, the two FFT buffers
-at the north-west, the lane array in the north region, and the drawn `smp_clk` tree of inverters
-(red) from the pin on the north edge down to the clock gates, drivers and SRAM clock pins.
+The routed block of release 1.2: eight record banks in two rows around the central channel, the
+two FFT buffers at the north-west, the lane array in the north region, and the drawn `smp_clk`
+tree of inverters (red) from the pin on the north edge down to the clock gates, drivers and SRAM
+clock pins. Over the lane array it reaches the ring's 847 gate copies.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 delivers two revisions of the block. The base, `quail_acq`, has the tracking
-interface on the east edge. The north revision, `quail_acq_north`, moves the 83 tracking pins to
-the north edge by a scripted change on the base's routed layout, with the clock tree frozen and
-the tracking budgets at 65% (`flow/north_*.tcl`, `eco/`). Both come with their routed databases,
+Release 1.2 recovers power on the released block with every target of release 1.1 kept. It
+delivers the same two revisions: the base, `quail_acq`, with the tracking interface on the east
+edge, and the north revision, `quail_acq_north`, which moves the 83 tracking pins to the north
+edge by a scripted change on the base's routed layout, with the clock tree frozen and the
+tracking budgets at 65% (`flow/north_*.tcl`, `eco/`). Both come with their routed databases,
 GDS, LEF abstracts, Liberty at ss, tt and ff, netlists, SPEF and SDC (`make views`,
-`doc/handoff.rst`). Release 1.1 replaces the clock tree of release 1.0 by a tree of inverters
-(`runs/clock_tree_inverting.rst`), which brings the `smp_clk` insertion delay within the
-specification, and both revisions are **signed off**.
+`doc/handoff.rst`), and both are **signed off**.
 
-Figures come from the layout of commit d24f07f. `build/` was emptied and `make gds north` built
-both revisions, the sign-off command renewed `runs/signoff.csv` with `--record` (run
-record-inverting), and `make signoff SIGNOFF_FLAGS=--release` at commit 0f7bd92, whose layout
-sources are those of d24f07f, ran each revision's whole sign-off with the release bars, the power
-and drop over the search window and the own checks (runs release-base-1.1 and
-release-north-1.1, `runs/signoff_inverting.rst`). A whole run of the base with `--record` on the
-same build then wrote the same figures (`SIGNOFF PASS quail_acq: 29 passed`, run
-record-base-whole). The north revision's record comes from the partial runs. The commits after d24f07f change documents,
-records and the record of figures, not the design or the layout scripts. Runs are in
-`runs/index.rst`.
+The lane ring's 6,144 accumulator flops now run on a clock gate on `pair_enable` in each group
+of eight lanes (an RTL change after freeze, for the power it saves, `runs/rtl_freeze.rst`). The
+sample-clock tree drives the ring's flops from 847 gate copies, sizes its drivers and leaves to
+their load, draws lightly loaded stages as `clkinv_8`, and balances each early branch at its
+highest early input (`runs/power_recovery.rst`).
+
+| power over the workload's window | release 1.1 | release 1.2 | limit |
+|---|---|---|---|
+| record, samples at full rate | 188.0 mW | 175.8 mW | 176.0 mW |
+| search | 156.7 mW | 120.7 mW | |
+| `smp_clk` tree, record (project's table by class) | 34.6 mW | 30.8 mW | |
+| estimate at the specification's 81,840 samples a block | | 159.1 mW | |
+
+The figures include the 44 mW that the specification assumes for the macros, and are estimates,
+because the SRAM views are typical only. The plan aimed at 172 mW. Clock gates on the SRAM ports
+reached 133.6 mW in a trial and were withdrawn after their review (findings P1 to P4 of
+`doc/design_review.rst`).
+
+Figures come from the layout of commit 3d8c804. `build/` was emptied and `make gds north` built
+both revisions at commit 8b2c3f7, whose layout sources are those of 3d8c804, and the routed DEF
+came out the same as that of trial 20. The sign-off command renewed `runs/signoff.csv` with
+`--record` runs of each revision on that build (`--only size,placement,routing,power,slack,
+constrained,exceptions,bench`, and `frozen,goals` on the north revision; run record-1.2). `make
+signoff SIGNOFF_FLAGS=--release` at commit e850033 then found the layout stages up to date
+(synthesis ran again and wrote the same netlist) and ran each revision's whole sign-off with the
+release bars, the power and drop over the search window and the own checks (runs
+release-base-1.2 and release-north-1.2). Runs are in `runs/index.rst`. Release 1.1 is rebuilt by
+`make` at commit 68969c9.
 
 ### Base, `quail_acq`
 
-`SIGNOFF PASS quail_acq: 30 passed`, with the release bars and the record compared (run
-release-base-1.1).
+`SIGNOFF PASS quail_acq: 30 passed`, with the release bars and the record compared (run release-base-1.2).
 
 | target | limit | measured |
 |---|---|---|
-| sample clock at ss, 1.60 V, 100 C, 5% OCV | setup slack >= 0 at 12.2189 ns | +0.712 ns (TNS 0) |
-| hold at ff, 1.95 V, -40 C | >= 0 | +0.068 ns (tracking sample inputs +0.097 ns) |
-| shift mode, `scan_en` free | slack >= 0 at 40 ns | +12.431 ns setup, +0.068 ns hold |
-| size | about 37,000 cells, 24 to 32 lanes | 36,064 cells at 32 lanes (sign-off's `synth_cells`); the project's count of 35,686 leaves out 376 buffers and 2 tie cells |
+| sample clock at ss, 1.60 V, 100 C, 5% OCV | setup slack >= 0 at 12.2189 ns, kept at +0.25 ns | +0.455 ns (TNS 0) |
+| hold at ff, 1.95 V, -40 C | >= 0 | +0.041 ns, at a ring shift in lane 14 (+0.068 ns in release 1.1); tracking sample inputs +0.134 ns |
+| shift mode, `scan_en` free | slack >= 0 at 40 ns | +13.723 ns setup, +0.041 ns hold |
+| power over the record | <= 176.0 mW | 175.8 mW |
+| size | about 37,000 cells, 24 to 32 lanes | 35,666 cells at 32 lanes (sign-off's `synth_cells`) |
 | search throughput | <= 1,100 cycles a transform | 941 |
 | sample latency | last accumulator write by edge 8 | edge 8 in lane 0 and lane 31 (`make check-latency`) |
-| insertion delay, `smp_clk` | <= 3.5 ns (built for 3.3 ns) | 2.697 to 3.016 ns (`make check-clock`) |
-| skew, `smp_clk` | <= 0.6 ns (built for 0.45 ns) | 0.319 ns |
-| port-register skew | sign-off's rule | 0.182 ns at ss |
-| clock-pin slew at typical | <= 150 ps | 130.6 ps |
-| outline | 7.80 to 7.96 mm2 of die at 45% | 3,445.4 x 2,303.8 um (7.94 mm2), 45.3% |
+| insertion delay, `smp_clk` | <= 3.5 ns (built for 3.3 ns) | 2.501 to 2.887 ns (`make check-clock`) |
+| skew, `smp_clk` | <= 0.6 ns (built for 0.45 ns) | 0.386 ns |
+| tracking port registers | within 0.1 ns of the mean arrival | -0.070 to +0.067 ns |
+| port-register skew | sign-off's rule | 0.135 ns at ss in the functional mode at ss |
+| clock-pin slew at typical | <= 150 ps | 113.1 ps |
+| outline | 7.80 to 7.96 mm2 of die at 45% | 3,445.4 x 2,303.8 um (7.94 mm2), 44.3% |
 | routing layers | signals on met1 to met4 | met1 to met4, grid on met4 and met5 |
-| static IR drop | <= 2% a rail | 0.046% at 188.0 mW over the record, 0.046% at 156.7 mW over the search (estimates: typical SRAM views) |
+| static IR drop | <= 2% a rail | 0.046% over the record, 0.046% over the search (estimates) |
 | scan | 16 chains, none mixing domains | 15 on `smp_clk`, 1 on `reg_clk`, all flushed on the routed netlist |
-| reset order | no reset pin reaches a port register | 17 endpoints, all in the synchronizers and the alive flag |
+| reset order | no reset pin reaches a port register | 17 endpoints, all in the two reset synchronizers |
 | coverage | 90% of lines and branches | 99.7% and 98.9% |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 |
 | DRC, LVS, antennas, routing, electrical | clean | clean |
 
 ### North revision, `quail_acq_north`
 
-`SIGNOFF PASS quail_acq_north: 31 passed`, with the release bars, the record compared and its
-[frozen] comparison against the base's routed DEF included (run release-north-1.1). The figures
-not listed are the base's.
+`SIGNOFF PASS quail_acq_north: 31 passed`, with the release bars, the record compared and its [frozen] comparison against the
+base's routed DEF included (run release-north-1.2). The figures not listed are the base's.
 
 | target | limit | measured |
 |---|---|---|
 | tracking interface | north edge, committed order | 83 pins in order (`make check-north-pins`) |
-| tracking inputs at ss, 65% budget | setup slack >= 0 | +1.816 ns |
-| tracking outputs at ss, 65% budget | setup slack >= 0 | +2.197 ns |
-| hold at ff | >= 0 | +0.068 ns; tracking inputs +0.095 ns, outputs +0.288 ns |
-| touched instances | <= 1,500 | 76 (51 resized, 25 moved, none added or removed), 132 nets rerouted |
-| clock tree frozen | no cell changed, every sink within 10 ps | frozen check passes; largest change 1.2 ps in arrival, 0.7 ps in slew over 15,499 sinks (`make check-north-clock`) |
+| tracking inputs at ss, 65% budget | setup slack >= 0 | +1.753 ns |
+| tracking outputs at ss, 65% budget | setup slack >= 0 | +1.945 ns |
+| hold at ff | >= 0 | +0.041 ns; tracking inputs +0.089 ns, outputs +0.245 ns |
+| touched instances | <= 1,500 | 54 (sign-off's count); the change sized 42 drivers and spliced 125 routed nets |
+| clock tree frozen | no cell changed, every sink within 10 ps | frozen check passes; largest change 8.0 ps in arrival (at `u_track_port.sample_data[11]`) and 0.9 ps in slew over 15,499 sinks (`make check-north-clock`) |
 | latency | unchanged, 8 edges | edge 8 in lane 0 and lane 31 on the revision's netlist |
 | equivalence | with the frozen RTL | equiv and rtl checks pass |
 | scan | all 16 chains | flushed on the revision's netlist |
-| power and static IR drop | <= 2% a rail | 188.0 mW and 0.046% over the record (estimates) |
+| power and static IR drop | <= 176.0 mW, <= 2% a rail | 175.8 mW and 0.046% over the record, 120.7 mW and 0.046% over the search (estimates); the goal of 176.0 mW checked in run north-goals |
 | DRC, LVS, antennas, routing, electrical | clean | clean |
 
 ## Status
 
 Closed: the specification and interface document, the reference model and its cases, the full RTL
-at 32 lanes (frozen at bdac2a9), the self-checking bench (twelve runs, the saturation arms of the
-combine unit included), constraints of both modes with `scan_en` timed in the shift mode,
-synthesis, the floorplan, placement with scan, the drawn clock tree of inverters, routing, the
-GDS, the north revision by a scripted change, the hand-off views of both revisions, the project's
-own checks and CI. The findings of the design reviews are in `doc/design_review.rst` with their
-results (R1 to R14, C1 to C4, D1 to D4).
+at 32 lanes (frozen again at 4c1fe73 with the ring's clock gate), the self-checking bench (twelve
+runs, locked for release 1.2 and passing unchanged), constraints of both modes with `scan_en`
+timed in the shift mode, synthesis, the floorplan, placement with scan, the drawn clock tree of
+inverters, routing, the GDS, the north revision by a scripted change, the hand-off views of both
+revisions, power recovery to within the locked goal, the project's own checks and CI. The findings
+of the design reviews are in `doc/design_review.rst` with their results (R1 to R14, C1 to C4, D1
+to D4, E1 to E5, P1 to P4).
 
 Open:
 - One mutant of 30 and four of the 20 in control logic survive, and need better tests. Bit 3 of
   the E5b carrier phase stuck at 0 only shows at an exact table boundary. Bit 31 of the port's
   sample count needs 2^31 samples. The other three (the constant that clears `u_fft.fill_valid`
   at a search start, the reset of `u_realign.load_valid`, and `phase == WAIT` stuck at 1 in
-  `u_control.fill_start`) change nothing that any run sees at the ports.
+  `u_control.fill_start`) change nothing that any run sees at the ports. The bench is locked in
+  this release, so no test was added.
 - The combine unit's discard of a drain when a new dwell starts is not reached by any case.
+- Power is 175.8 mW against the goal of 176.0 mW, and the plan's aim of 172 mW is not reached.
+  The SRAM port gates that would reach it are withdrawn until P1 and P2 are fixed.
+- An ABORT in the search phase leaves the bank and FFT-buffer selects high into the next record
+  (P3, found by reading the RTL, not run).
+- 489 delay cells of the clock tree stand ahead of single gates, because no cell that may stand
+  ahead of a drawn stage is shorter than 0.33 ns. Data-path downsizing was tried and not kept.
+- Sign-off's comparison of the RTL with the netlists passes, but rests 137 of its 47,121 compare
+  points (`u_fft.partial_i_high` and others) on 20,000 random cycles rather than a proof, as it
+  did for 133 points in release 1.1.
 
 ## Repository
 
@@ -111,7 +140,7 @@ Open:
 | `constraints/` | SDC of both modes (`func`, `shift`) |
 | `eco/` | the north revision's change to a copy of the constraints |
 | `flow/` | floorplan, macro, pin, power-grid, scan, clock-tree, routing, north-revision and view scripts and settings |
-| `checks/` | the project's own checks: floorplan, scan flush, sample latency, clock tree, north pins and clock comparison, views |
+| `checks/` | the project's own checks: floorplan, scan flush, sample latency, clock tree, north pins and clock comparison, views, and the power table by class |
 | `tools/` | make rules and scripts that name the design tools, with their versions: see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, interface, design review, integration and hand-off notes |
@@ -128,7 +157,8 @@ Test command, which CI runs:
 
     make ci
 
-It runs the model's tests, the bench with coverage and mutants under the sign-off command, the
+It runs the model's tests, the power-table reader on its good and broken tables, the bench with
+coverage and mutants under the sign-off command, the
 bench at 24 lanes, the four-state run, the drift run on a combine unit that wraps in place of
 saturating, the latency check, the flow through placement with its
 checks, the reset-order check of the synthesized netlist, equivalence of the globally placed
@@ -138,6 +168,8 @@ because the gate copies and drawn clock cells of the later stages take it past i
 and the sign-off command's equivalence check proves the final netlist. `make place` builds the placed design, `make gds` the base's
 layout, `make north` the north revision, `make views` the hand-off views of both, and `make
 signoff` rebuilds both revisions from a clean checkout and runs each one's sign-off, the power
-and drop over the workload's search window, and the own checks. One whole sign-off run needs
+and drop over the workload's search window, and the own checks. `make power-run power-classes`
+gives the power table by class of the base, and `make power-operation` the estimate at the
+specification's block length. One whole sign-off run needs
 about 22 GB, so the two revisions run one after the other unless `SIGNOFF_LEVELS=2` is given on a
 larger machine. Results go to `build/`.

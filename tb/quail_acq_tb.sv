@@ -1771,6 +1771,516 @@ module quail_acq_tb;
     dwell_finish();
   endtask
 
+  // aimed commands
+
+  // A CONTROL write takes effect on the edge that changes the phase. The register side raises its
+  // crossing request on the third reg_clk edge after the CPU's request, and the sample side takes
+  // the command four smp_clk edges after it first sees that request. Both numbers are read from the
+  // register port's RTL and only aim the cases: each aimed edge is printed, and the builds with the
+  // port checks compare it with the edge that took the command.
+  localparam real CROSSING_PERIODS = 2.5;
+  localparam int  COMMAND_EDGES = 4;
+  localparam int  QUIET_PERIODS = 8;
+  localparam real EDGE_CLEARANCE = 0.1;
+
+  realtime smp_period_seen = 0.0;
+  realtime smp_edge_before = 0.0;
+  realtime ack_fall_time = 0.0;
+  realtime request_time = 0.0;
+
+  always @(posedge smp_clk) begin
+    if (smp_edge_before > 0.0)
+      smp_period_seen = smp_edge_time - smp_edge_before;
+    smp_edge_before = smp_edge_time;
+  end
+
+  always @(negedge reg_ack)
+    ack_fall_time = $realtime;
+
+  always @(posedge reg_req)
+    request_time = $realtime;
+
+  // index of the first smp_clk edge after a time, and its distance to the nearer edge
+  function automatic longint edge_after(input realtime at, output real clearance);
+    real steps;
+    realtime earlier;
+    steps = $floor((at - smp_edge_time) / smp_period_seen);
+    earlier = smp_edge_time + steps * smp_period_seen;
+    clearance = at - earlier;
+    if (earlier + smp_period_seen - at < clearance)
+      clearance = earlier + smp_period_seen - at;
+    return smp_cycles + longint'(steps) + 1;
+  endfunction
+
+  function automatic longint command_edge(input realtime rise, output real clearance);
+    return edge_after(rise + CROSSING_PERIODS * reg_period, clearance) + COMMAND_EDGES;
+  endfunction
+
+  function automatic string command_name(input logic [31:0] command);
+    return command[1] ? "ABORT" : "START";
+  endfunction
+
+  // raises a CONTROL write at the reg_clk falling edge at time rise, from the one before it
+  task automatic control_at_rise(input realtime rise, input logic [31:0] command, input int phase,
+                                 input string what, output longint taken);
+    real clearance;
+    taken = -1;
+    while ($realtime + reg_period < rise - 1.0)
+      @(negedge reg_clk);
+    if (reg_ack !== 1'b0 || reg_req || rise - ack_fall_time < QUIET_PERIODS * reg_period
+        || $realtime + reg_period > rise + 1.0) begin
+      fail($sformatf("%s: the %s planned at %.3f ns could not be raised there", what, command_name(command), rise));
+      return;
+    end
+    taken = command_edge(rise, clearance);
+    $display("%s aimed at edge %0d, phase %0d: %s", command_name(command), taken, phase, what);
+    reg_write32(ADDR_CONTROL, command);
+    assert (request_time == rise)
+      else fail($sformatf("%s: request rose at %.3f ns, planned at %.3f ns", what, request_time, rise));
+  endtask
+
+  // the first quiet falling edge of reg_clk whose command lands on target or later
+  task automatic control_aimed(input longint target, input logic [31:0] command, input int phase,
+                               input string what, output longint taken);
+    realtime rise;
+    real clearance;
+    longint seen_edge;
+    taken = -1;
+    forever begin
+      @(negedge reg_clk);
+      rise = $realtime + reg_period;
+      seen_edge = command_edge(rise, clearance);
+      if (seen_edge >= target && clearance >= EDGE_CLEARANCE && reg_ack === 1'b0 && !reg_req
+          && rise - ack_fall_time >= QUIET_PERIODS * reg_period)
+        break;
+      if (seen_edge > target + 200) begin
+        fail($sformatf("%s: no quiet request reaches edge %0d", what, target));
+        return;
+      end
+    end
+    control_at_rise(rise, command, phase, what, taken);
+  endtask
+
+  // two STARTs the given number of edges apart, the first at least ten register cycles ahead, and
+  // far enough apart for an ABORT between them
+  task automatic plan_pair(input longint distance, input int gap_periods, output realtime first_rise,
+                           output realtime second_rise, output bit found);
+    realtime base;
+    real clearance;
+    longint first_edge;
+    longint second_edge;
+    found = 1'b0;
+    @(negedge reg_clk);
+    base = $realtime;
+    for (int first = 10; first < 60 && !found; first++) begin
+      first_rise = base + first * reg_period;
+      first_edge = command_edge(first_rise, clearance);
+      if (clearance >= EDGE_CLEARANCE)
+        for (int second = first + gap_periods; second < first + gap_periods + 80 && !found; second++) begin
+          second_rise = base + second * reg_period;
+          second_edge = command_edge(second_rise, clearance);
+          if (second_edge - first_edge == distance && clearance >= EDGE_CLEARANCE)
+            found = 1'b1;
+        end
+    end
+  endtask
+
+  // dwells around an ABORT
+  logic [31:0] aborted_expect [14];
+  int          aborted_count = 0;
+  int          aborted_start = 0;
+  logic [31:0] kept_value [12];
+  int          kept_rule [12];
+
+  localparam int KEPT_EQUAL = 0;
+  localparam int KEPT_ZERO_OR_EQUAL = 1;
+  localparam int KEPT_ANY = 2;
+
+  // register order from NOISE_FLOOR on, against the case files' order from HANDOFF_LO on
+  function automatic int expect_index(input int register);
+    return register < 2 ? register + 2 : (register < 4 ? register - 2 : register);
+  endfunction
+
+  // the dwell of next, programmed with the start count of abort_first and the stream held before its START
+  task automatic abort_prepare(input string next);
+    load_case("abort_first");
+    aborted_expect = expect_mem;
+    aborted_count = record_start;
+    aborted_start = start_at;
+    load_case(next);
+    program_case();
+    config_write(ADDR_START_COUNT, 32'(aborted_count));
+    stream_to(aborted_start);
+  endtask
+
+  task automatic kept_zero();
+    for (int i = 0; i < 12; i++) begin
+      kept_value[i] = 32'h0;
+      kept_rule[i] = KEPT_EQUAL;
+    end
+  endtask
+
+  task automatic kept_first(input int rule);
+    for (int i = 0; i < 12; i++) begin
+      kept_value[i] = aborted_expect[expect_index(i)];
+      kept_rule[i] = rule;
+    end
+  endtask
+
+  // result registers read against the rules, and the values read kept for a second look
+  task automatic check_kept(input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 12; i++) begin
+      reg_read32(ADDR_NOISE_FLOOR + 16'(4 * i), value);
+      case (kept_rule[i])
+        KEPT_EQUAL:
+          assert (value === kept_value[i])
+            else fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, ADDR_NOISE_FLOOR + 16'(4 * i), value, kept_value[i]));
+        KEPT_ZERO_OR_EQUAL:
+          assert (value === kept_value[i] || value === 32'h0)
+            else fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0 or 0x%08h", what, ADDR_NOISE_FLOOR + 16'(4 * i), value, kept_value[i]));
+        default: ;
+      endcase
+      kept_value[i] = value;
+      kept_rule[i] = KEPT_EQUAL;
+    end
+  endtask
+
+  task automatic check_idle_after(input string what, input bit done);
+    logic [31:0] status;
+    read_status(status);
+    assert (status === (done ? 32'(1) << STATUS_DONE : 32'h0))
+      else fail($sformatf("%s: STATUS 0x%08h", what, status));
+    assert (trk_handoff_valid === 1'b0) else fail($sformatf("%s: a word is offered", what));
+  endtask
+
+  // START of the next dwell, its result registers read in its arming and again in its record, and
+  // the whole dwell checked against the model
+  task automatic dwell_after_abort(input string what, input bit rewrite);
+    logic [31:0] status;
+    int offers_before;
+    offers_before = offers;
+    if (rewrite)
+      config_write(ADDR_START_COUNT, 32'(record_start));
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    stream_end = sample_total;
+    stream_on = 1'b1;
+    read_status(status);
+    assert ((status[2:0] == PHASE_ARM || status[2:0] == PHASE_WAIT) && status[12:8] == 5'b0)
+      else fail($sformatf("%s: STATUS 0x%08h after the next START", what, status));
+    check_kept({what, ", result registers after the next START"});
+    while (port_count < record_start + 200)
+      @(negedge smp_clk);
+    check_kept({what, ", result registers in the next record"});
+    assert (offers == offers_before) else fail($sformatf("%s: a word was offered after the ABORT", what));
+    dwell_finish();
+  endtask
+
+  // drain of a block in flight: the lane array starts it about eight edges after the block's last
+  // sample and it runs for 128 edges, then the bank writes follow three and six edges behind
+  task automatic abort_in_drain(input int block, input int offset, input bit at_once);
+    realtime at;
+    longint seen_edge;
+    longint taken;
+    string what;
+    what = $sformatf("ABORT %0d edges after the last sample of block %0d", offset, block);
+    wait_accepted(aborted_count + 64 * (block + 1) - 11, at, seen_edge);
+    control_aimed(seen_edge + 40 + offset, CONTROL_ABORT, PHASE_RECORD, what, taken);
+    if (!at_once)
+      check_idle_after(what, 1'b0);
+    dwell_after_abort(what, 1'b1);
+  endtask
+
+  // the search starts about 143 edges after the record's last sample, and the realignment then
+  // reads for 128 edges, drains, and reads the second buffer's 128 words
+  localparam int SEARCH_START_EDGES = 143;
+  localparam int FINAL_PHASE = 6;
+
+  task automatic abort_in_search(input int offset, input string what);
+    realtime at;
+    longint seen_edge;
+    longint taken;
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    stream_end = start_at;
+    stream_on = 1'b1;
+    wait_accepted(aborted_count + 128 * 64 - 11, at, seen_edge);
+    control_aimed(seen_edge + 40 + SEARCH_START_EDGES + offset, CONTROL_ABORT, PHASE_SEARCH, what, taken);
+    check_idle_after(what, 1'b0);
+    dwell_after_abort(what, 1'b1);
+  endtask
+
+  // sign-off run regs: ABORT while arming and while waiting, each followed by a START at once, and
+  // an ABORT with a drain in flight, whose next START drops the rest of the drain
+  task automatic test_abort_drain();
+    reset_both();
+    read_id();
+    abort_prepare("abort_resume");
+    kept_zero();
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    reg_write32(ADDR_CONTROL, CONTROL_ABORT);
+    check_idle_after("ABORT while arming", 1'b0);
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    wait_phase(PHASE_WAIT, 4000, "START after an ABORT while arming");
+    reg_write32(ADDR_CONTROL, CONTROL_ABORT);
+    check_idle_after("ABORT while waiting", 1'b0);
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    stream_end = sample_total;
+    abort_in_drain(1, 12, 1'b1);
+  endtask
+
+  // sign-off run strobe: ABORT while the realignment reads the banks, and a whole dwell after it
+  task automatic test_abort_search();
+    reset_both();
+    read_id();
+    abort_prepare("abort_next");
+    kept_zero();
+    abort_in_search(60, "ABORT while the realignment reads");
+  endtask
+
+  // ABORT in each phase at three offsets, with a whole dwell after each
+  int arm_offsets[3] = '{40, 700, 1300};
+  int wait_offsets[3] = '{1600, 2600, 3400};
+  int fill_offsets[3] = '{8, 120, 240};
+  int drain_blocks[3] = '{0, 3, 6};
+  int drain_offsets[3] = '{12, 60, 120};
+  int read_offsets[3] = '{30, 120, 220};
+  int transform_offsets[3] = '{450, 700, 58000};
+  int final_offsets[3] = '{60, 35, 5};
+  int report_offsets[3] = '{2, 300, 5000};
+
+  task automatic test_abort_arm();
+    longint start_edge;
+    longint taken;
+    string what;
+    foreach (arm_offsets[i]) begin
+      reset_both();
+      read_id();
+      load_case("abort_first");
+      program_case();
+      stream_to(start_at);
+      kept_zero();
+      control_aimed(smp_cycles + 40, CONTROL_START, PHASE_IDLE, "dwell to abort while arming", start_edge);
+      what = $sformatf("ABORT %0d edges into the arming", arm_offsets[i]);
+      control_aimed(start_edge + arm_offsets[i], CONTROL_ABORT, PHASE_ARM, what, taken);
+      check_idle_after(what, 1'b0);
+      dwell_after_abort(what, 1'b0);
+    end
+  endtask
+
+  // the stream runs from the START, so the wait lasts until the fill sample, about 5,300 edges
+  task automatic test_abort_wait();
+    longint start_edge;
+    longint taken;
+    string what;
+    foreach (wait_offsets[i]) begin
+      reset_both();
+      read_id();
+      load_case("abort_first");
+      program_case();
+      kept_zero();
+      control_aimed(smp_cycles + 40, CONTROL_START, PHASE_IDLE, "dwell to abort while waiting", start_edge);
+      stream_end = sample_total;
+      stream_on = 1'b1;
+      what = $sformatf("ABORT %0d edges after the START, while waiting", wait_offsets[i]);
+      control_aimed(start_edge + wait_offsets[i], CONTROL_ABORT, PHASE_WAIT, what, taken);
+      check_idle_after(what, 1'b0);
+      dwell_after_abort(what, 1'b0);
+    end
+  endtask
+
+  task automatic test_abort_fill();
+    realtime at;
+    longint seen_edge;
+    longint taken;
+    string what;
+    foreach (fill_offsets[i]) begin
+      reset_both();
+      read_id();
+      abort_prepare("abort_resume");
+      kept_zero();
+      reg_write32(ADDR_CONTROL, CONTROL_START);
+      stream_end = sample_total;
+      wait_accepted(aborted_count - 2 * lanes - 21, at, seen_edge);
+      what = $sformatf("ABORT %0d edges after the fill sample", fill_offsets[i]);
+      control_aimed(seen_edge + 84 + fill_offsets[i], CONTROL_ABORT, PHASE_FILL, what, taken);
+      check_idle_after(what, 1'b0);
+      dwell_after_abort(what, 1'b1);
+    end
+  endtask
+
+  task automatic test_abort_record();
+    foreach (drain_offsets[i]) begin
+      reset_both();
+      read_id();
+      abort_prepare("abort_resume");
+      kept_zero();
+      reg_write32(ADDR_CONTROL, CONTROL_START);
+      stream_end = sample_total;
+      abort_in_drain(drain_blocks[i], drain_offsets[i], 1'b0);
+    end
+  endtask
+
+  task automatic test_abort_search_phase(input bit reading);
+    foreach (read_offsets[i]) begin
+      reset_both();
+      read_id();
+      abort_prepare("abort_next");
+      kept_zero();
+      if (!reading && transform_offsets[i] > 10000)
+        for (int register = 4; register < 12; register++)
+          kept_rule[register] = KEPT_ANY;
+      if (reading)
+        abort_in_search(read_offsets[i], $sformatf("ABORT %0d edges into the search, while the realignment reads", read_offsets[i]));
+      else
+        abort_in_search(transform_offsets[i], $sformatf("ABORT %0d edges into the search, in a transform", transform_offsets[i]));
+    end
+  endtask
+
+  // the final phase ends two edges before the monitor sees the word, which comes a fixed number of
+  // edges after the record's last sample; the same dwell from reset measures it
+  task automatic test_abort_final();
+    realtime at;
+    longint seen_edge;
+    longint taken;
+    longint offer_after;
+    bit offered;
+    string what;
+    watchdog_cycles = 2_000_000;
+    reset_both();
+    read_id();
+    abort_prepare("abort_next");
+    reg_write32(ADDR_CONTROL, CONTROL_START);
+    stream_end = start_at;
+    stream_on = 1'b1;
+    wait_accepted(aborted_count + 128 * 64 - 1, at, seen_edge);
+    dwell_watch(offered);
+    assert (offered && offered_word === {aborted_expect[1], aborted_expect[0]})
+      else fail($sformatf("abort_first from reset: handoff 0x%016h, expected 0x%016h", offered_word, {aborted_expect[1], aborted_expect[0]}));
+    offer_after = offer_cycle - seen_edge;
+    $display("abort_first: the word is seen %0d edges after the record's last sample", offer_after);
+
+    foreach (final_offsets[i]) begin
+      reset_both();
+      read_id();
+      abort_prepare("abort_next");
+      kept_first(KEPT_EQUAL);
+      for (int register = 0; register < 4; register++)
+        kept_rule[register] = KEPT_ZERO_OR_EQUAL;
+      reg_write32(ADDR_CONTROL, CONTROL_START);
+      stream_end = start_at;
+      stream_on = 1'b1;
+      wait_accepted(aborted_count + 128 * 64 - 11, at, seen_edge);
+      what = $sformatf("ABORT %0d edges before the word would be seen, in the final phase", final_offsets[i]);
+      control_aimed(seen_edge + 40 + offer_after - final_offsets[i], CONTROL_ABORT, FINAL_PHASE, what, taken);
+      check_idle_after(what, 1'b0);
+      dwell_after_abort(what, 1'b1);
+    end
+  endtask
+
+  // the word offered with trk_handoff_ready low, withdrawn on the edge after the ABORT
+  task automatic test_abort_report();
+    longint taken;
+    longint fallen;
+    int transfers_before;
+    bit offered;
+    string what;
+    watchdog_cycles = 2_000_000;
+    foreach (report_offsets[i]) begin
+      reset_both();
+      read_id();
+      abort_prepare("abort_next");
+      kept_first(KEPT_EQUAL);
+      trk_handoff_ready = 1'b0;
+      reg_write32(ADDR_CONTROL, CONTROL_START);
+      stream_end = start_at;
+      stream_on = 1'b1;
+      dwell_watch(offered);
+      assert (offered && offered_word === {aborted_expect[1], aborted_expect[0]})
+        else fail($sformatf("abort_first: handoff 0x%016h, expected 0x%016h", offered_word, {aborted_expect[1], aborted_expect[0]}));
+      transfers_before = transfers;
+      fallen = -1;
+      withdraw_allowed = 1'b1;
+      fork
+        begin
+          @(negedge trk_handoff_valid);
+          fallen = smp_cycles;
+        end
+      join_none
+      what = $sformatf("ABORT %0d edges after the word was seen, in the report phase", report_offsets[i]);
+      control_aimed(offer_cycle + report_offsets[i], CONTROL_ABORT, PHASE_REPORT, what, taken);
+      repeat (2) @(negedge smp_clk);
+      assert (fallen == taken + 1)
+        else fail($sformatf("%s: trk_handoff_valid fell at edge %0d, the ABORT was taken at edge %0d", what, fallen, taken));
+      withdraw_allowed = 1'b0;
+      check_idle_after(what, 1'b1);
+      trk_handoff_ready = 1'b1;
+      repeat (50) @(negedge smp_clk);
+      assert (transfers == transfers_before) else fail($sformatf("%s: the withdrawn word was taken", what));
+      dwell_after_abort(what, 1'b1);
+    end
+  endtask
+
+  // a START against the end of an aborted arming: arm_after puts the fill sample after the new
+  // arming and arm_inside inside it, which is late
+  int arming_first = -4;
+  int arming_last = 6;
+
+  task automatic arming_case(input string name, input int step);
+    realtime first_rise;
+    realtime second_rise;
+    realtime at;
+    longint first_edge;
+    longint second_edge;
+    longint fill_edge;
+    real clearance;
+    int chips;
+    int fill;
+    bit found;
+    reset_both();
+    read_id();
+    load_case(name);
+    program_case();
+    stream_to(start_at);
+    chips = int'(config_shadow[config_index(ADDR_CODE_START)][13:0]) - lanes;
+    fill = int'(config_shadow[0]) - 2 * lanes;
+    plan_pair(chips + step, 45, first_rise, second_rise, found);
+    if (!found) begin
+      fail($sformatf("%s: no pair of STARTs %0d edges apart", name, chips + step));
+      return;
+    end
+    control_at_rise(first_rise, CONTROL_START, PHASE_IDLE, $sformatf("%s, aborted arming", name), first_edge);
+    reg_write32(ADDR_CONTROL, CONTROL_ABORT);
+    second_edge = command_edge(second_rise, clearance);
+    fork
+      begin
+        while (smp_cycles < second_edge)
+          @(negedge smp_clk);
+        stream_end = sample_total;
+      end
+    join_none
+    control_at_rise(second_rise, CONTROL_START, PHASE_IDLE,
+                    $sformatf("%s, %0d edges after the aborted START, whose arming of %0d chips ends about %0d",
+                              name, second_edge - first_edge, chips, chips + 2), second_edge);
+    fork
+      wait_accepted(fill, at, fill_edge);
+      dwell_finish();
+    join
+    if (case_late)
+      check_results({name, " after the late START"});
+    $display("arming sweep %s: STARTs at edges %0d and %0d (%0d apart), fill sample %0d at edge %0d (%0d after the second)",
+             name, first_edge, second_edge, second_edge - first_edge, fill, fill_edge, fill_edge - second_edge);
+  endtask
+
+  task automatic test_abort_arming();
+    watchdog_cycles = 3_000_000;
+    void'($value$plusargs("first=%d", arming_first));
+    void'($value$plusargs("last=%d", arming_last));
+    for (int step = arming_first; step <= arming_last; step++) begin
+      arming_case("arm_inside", step);
+      arming_case("arm_after", step);
+    end
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 3, " ns", 14);
@@ -1785,6 +2295,15 @@ module quail_acq_tb;
     smp_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     case (test_name)
+      "abort_arm":       test_abort_arm();
+      "abort_wait":      test_abort_wait();
+      "abort_fill":      test_abort_fill();
+      "abort_record":    test_abort_record();
+      "abort_read":      test_abort_search_phase(1'b1);
+      "abort_transform": test_abort_search_phase(1'b0);
+      "abort_final":     test_abort_final();
+      "abort_report":    test_abort_report();
+      "abort_arming":    test_abort_arming();
       "dwell":       test_dwell(case_name == "" ? "dwell" : case_name);
       "workload":    test_workload();
       "reset_smp":   test_reset_smp();
@@ -1798,6 +2317,13 @@ module quail_acq_tb;
       "reset_ack":   test_reset_ack();
       "handshake":   test_handshake();
       default:       fail($sformatf("no test named %s", test_name));
+    endcase
+
+    // the abort cases that count for sign-off ride on two of its runs
+    case (test_name)
+      "regs":   test_abort_drain();
+      "strobe": test_abort_search();
+      default:  ;
     endcase
     finish_run();
   end

@@ -97,3 +97,86 @@ bench-saturation-fails: $(SIM_MODELS) $(SIM_DIR)/wrap/acq_combine.sv
 	@grep -q '^ERROR .* drift: saturate HANDOFF_LO: ' $(SIM_DIR)/wrap/run.log
 	@! grep -q '^ERROR .* drift: drift' $(SIM_DIR)/wrap/run.log
 	@echo "bench-saturation-fails: the wrapping combine unit failed the saturate case on its handoff word"
+
+# the bench with the port checks bound into the top, in poppy: each run in its own process and
+# folder, as many side by side as THREADS
+PORT_CHECKS := tb/port_checks.sv
+PORT_RTL_DIR ?= rtl
+PORT_RTL = $(patsubst rtl/%,$(PORT_RTL_DIR)/%,$(RTL_FILES))
+PORT_POPPY = poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top $(SIM_TOP) --threads 1 \
+  -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SIM_MODELS)
+ABORT_RUNS := abort_arming:first=-4:last=1 abort_arming:first=2:last=6 abort_final abort_report abort_transform \
+  abort_read abort_record abort_fill abort_arm abort_wait
+
+# a run passes on the bench's verdict with the checks' lines left out, when the checks ran and
+# found nothing, and when every command aimed at an edge was taken on that edge in that phase
+define port_verdict
+grep -v '^port checks: ' $(1) > $(1).bench && $(call bench_verdict,$(1).bench) && \
+grep -Eq '^port checks: [1-9][0-9]* edges checked, .*, 0 errors$$' $(1) && \
+awk '/^(START|ABORT) aimed at edge / { split($$0, f, /[ ,:]+/); aimed[f[1] " " f[5] " " f[7]] = 1 } \
+  /^port checks: (START|ABORT) taken at edge / { split($$0, f, /[ ,:]+/); taken[f[3] " " f[7] " " f[9]] = 1 } \
+  END { for (key in aimed) if (!(key in taken)) { print "aimed but not taken: " key; missed = 1 }; exit missed }' $(1)
+endef
+
+# RTL files, folder, file of runs (one line of plusargs each)
+define port_runs
+rm -f $(2)/run.*.log $(2)/run.*.status; \
+while read -r args; do \
+  while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n; done; \
+  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+  ( start=$$(date +%s.%N); \
+    $(PORT_POPPY) --cache $(2)/cache/$$name $(1) $(SIM_BENCH) $(PORT_CHECKS) $$args +period_ns=$(SIM_PERIOD) \
+      > $(2)/run.$$name.log 2>&1; \
+    echo "$$? $$(echo "$$(date +%s.%N) - $$start" | bc)" > $(2)/run.$$name.status ) & \
+done < $(3); wait; \
+failed=0; \
+while read -r args; do \
+  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); log=$(2)/run.$$name.log; \
+  read -r status seconds < $(2)/run.$$name.status; \
+  if test "$$status" = 0 && $(call port_verdict,$$log); then printf 'pass  %s  %.1f s\n' $$name $$seconds; \
+  else printf 'FAIL  %s  %.1f s\n' $$name $$seconds; grep -m 6 -E '^ERROR|BENCH FAIL|rror|aimed but not taken' $$log; failed=1; fi; \
+done < $(3); \
+test $$failed -eq 0
+endef
+
+.PHONY: bench-ports bench-aborts bench-aborts-fails
+
+# every run of design.json and the abort runs
+bench-ports: $(SIM_MODELS)
+	@mkdir -p $(SIM_DIR)/ports
+	@for run in $(ABORT_RUNS); do echo "+test=$$run" | sed 's/:/ +/g'; done > $(SIM_DIR)/ports/runs.txt
+	@python3 -c "import json;print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" >> $(SIM_DIR)/ports/runs.txt
+	@$(call port_runs,$(PORT_RTL),$(SIM_DIR)/ports,$(SIM_DIR)/ports/runs.txt)
+
+bench-aborts: $(SIM_MODELS)
+	@mkdir -p $(SIM_DIR)/aborts
+	@for run in $(ABORT_RUNS); do echo "+test=$$run" | sed 's/:/ +/g'; done > $(SIM_DIR)/aborts/runs.txt
+	@$(call port_runs,$(PORT_RTL),$(SIM_DIR)/aborts,$(SIM_DIR)/aborts/runs.txt)
+
+# RTL without the abort fix: its code unit keeps arming after an ABORT and its search units'
+# selects reach the memories unqualified. The sweep's two STARTs on the end of the aborted arming
+# must fail on a word offered after a late start, and the search abort of run strobe on a bank read
+# in idle, an FFT buffer written in idle and one bank word read and written on one edge
+ABORTS_BAD := $(SIM_DIR)/aborts-bad
+$(ABORTS_BAD)/rtl/quail_acq.sv: $(RTL_FILES)
+	@mkdir -p $(dir $@)
+	cp $(RTL_FILES) $(dir $@)
+	sed -E -i 's/\.abort([[:space:]]*)\(cmd_abort\)/.abort\1(1'"'"'b0)/; s/= (bank_ren|buf_wen|buf_ren) & \{[0-9]+\{search_clock_enable\}\};/= \1;/' $@
+	! grep -Eq '\.abort[[:space:]]*\(cmd_abort\)|\{search_clock_enable\}' $@
+
+bench-aborts-fails: $(SIM_MODELS) $(ABORTS_BAD)/rtl/quail_acq.sv
+	@printf '%s\n' '+test=abort_arming +first=0 +last=3' '+test=strobe' > $(ABORTS_BAD)/runs.txt
+	@if $(call port_runs,$(patsubst rtl/%,$(ABORTS_BAD)/rtl/%,$(RTL_FILES)),$(ABORTS_BAD),$(ABORTS_BAD)/runs.txt); then \
+	  echo "bench-aborts-fails: both runs passed the RTL without the abort fix"; exit 1; fi
+	@awk '/^ERROR .* late start gave a handoff/ { late = 1 } /^ERROR .* STATUS 0x00001000 after a late start/ { status = 1 } \
+	  /^ERROR / { errors = 1 } /^arming sweep / { if (errors) print $$3, late && status, $$0; late = 0; status = 0; errors = 0 }' \
+	  $(ABORTS_BAD)/run.test=abort_arming,first=0,last=3.log > $(ABORTS_BAD)/arming_failed.txt
+	@cat $(ABORTS_BAD)/arming_failed.txt
+	@test $$(wc -l < $(ABORTS_BAD)/arming_failed.txt) -eq 2
+	@grep -Eq '^arm_inside: 1 .*\(109 apart\)' $(ABORTS_BAD)/arming_failed.txt
+	@grep -Eq '^arm_inside: 1 .*\(110 apart\)' $(ABORTS_BAD)/arming_failed.txt
+	@grep -Eq '^ERROR .* port checks: bank [0-7] read at word [0-9]+ on edge [0-9]+, phase 0$$' $(ABORTS_BAD)/run.test=strobe.log
+	@grep -Eq '^ERROR .* port checks: FFT buffer [01] written on edge [0-9]+, phase 0$$' $(ABORTS_BAD)/run.test=strobe.log
+	@grep -Eq '^ERROR .* port checks: bank [0-7] word [0-9]+ read and written on edge [0-9]+, phase 4$$' $(ABORTS_BAD)/run.test=strobe.log
+	@! grep -q '^ERROR .* strobe: ' $(ABORTS_BAD)/run.test=strobe.log
+	@echo "bench-aborts-fails: the RTL without the abort fix failed the arming sweep on its two STARTs against the arming's end, and the port checks on the search abort"

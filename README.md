@@ -118,11 +118,12 @@ Open:
   at a search start, the reset of `u_realign.load_valid`, and `phase == WAIT` stuck at 1 in
   `u_control.fill_start`) change nothing that any run sees at the ports. The bench is locked in
   this release, so no test was added.
-- The combine unit's discard of a drain when a new dwell starts is not reached by any case.
 - Power is 175.8 mW against the goal of 176.0 mW, and the plan's aim of 172 mW is not reached.
   The SRAM port gates that would reach it are withdrawn until P1 and P2 are fixed.
 - An ABORT in the search phase leaves the bank and FFT-buffer selects high into the next record
-  (P3, found by reading the RTL, not run).
+  (P3), and an ABORT while arming leaves the code unit counting, so that a START on the edge its
+  count ends, or the edge after, takes that end as its own. The port checks and the arming sweep
+  fail on both in the RTL of this release (`make bench-ports`), and the RTL change is pending.
 - 489 delay cells of the clock tree stand ahead of single gates, because no cell that may stand
   ahead of a drawn stage is shorter than 0.33 ns. Data-path downsizing was tried and not kept.
 - Sign-off's comparison of the RTL with the netlists passes, but rests 137 of its 47,121 compare
@@ -160,7 +161,8 @@ Test command, which CI runs:
 It runs the model's tests, the power-table reader on its good and broken tables, the bench with
 coverage and mutants under the sign-off command, the
 bench at 24 lanes, the four-state run, the drift run on a combine unit that wraps in place of
-saturating, the latency check, the flow through placement with its
+saturating, every bench run and the abort runs with the port checks bound into the top, the
+abort runs on RTL without the abort fix, the latency check, the flow through placement with its
 checks, the reset-order check of the synthesized netlist, equivalence of the globally placed
 netlist with the RTL, the early sign-off of the placed design, the floorplan and scan checks, and
 each own check on its broken input. The own equivalence run proves the globally placed netlist,

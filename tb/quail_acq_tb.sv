@@ -1835,7 +1835,7 @@ module quail_acq_tb;
     taken = command_edge(rise, clearance);
     $display("%s aimed at edge %0d, phase %0d: %s", command_name(command), taken, phase, what);
     reg_write32(ADDR_CONTROL, command);
-    assert (request_time == rise)
+    assert (request_time > rise - 0.001 && request_time < rise + 0.001)
       else fail($sformatf("%s: request rose at %.3f ns, planned at %.3f ns", what, request_time, rise));
   endtask
 

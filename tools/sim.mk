@@ -139,6 +139,16 @@ done < $(3); \
 test $$failed -eq 0
 endef
 
+# the aims that edges alone do not show: the read-state ABORTs find the realignment reading, the
+# transform ABORTs find a transform running, and the record ABORTs find a drain in flight
+define abort_states
+test $$(grep -c '^port checks: ABORT taken at edge [0-9]*, phase 5, realignment state 2,' $(1)/run.test=abort_read.log) -eq 3 && \
+test $$(grep -c '^port checks: ABORT taken at edge [0-9]*, phase 5, realignment state [013], transform 1,' \
+  $(1)/run.test=abort_transform.log) -eq 3 && \
+test $$(grep -c '^port checks: ABORT taken at edge [0-9]*, phase 4, .*, drain 1$$' $(1)/run.test=abort_record.log) -eq 3 || \
+{ echo "an ABORT missed the state of the search or record that it aims at"; false; }
+endef
+
 .PHONY: bench-ports bench-aborts bench-aborts-fails
 
 # every run of design.json and the abort runs
@@ -147,11 +157,17 @@ bench-ports: $(SIM_MODELS)
 	@for run in $(ABORT_RUNS); do echo "+test=$$run" | sed 's/:/ +/g'; done > $(SIM_DIR)/ports/runs.txt
 	@python3 -c "import json;print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" >> $(SIM_DIR)/ports/runs.txt
 	@$(call port_runs,$(PORT_RTL),$(SIM_DIR)/ports,$(SIM_DIR)/ports/runs.txt)
+	@$(call abort_states,$(SIM_DIR)/ports)
+	@grep -q '^port checks: ABORT taken at edge [0-9]*, phase 5, realignment state 2,' $(SIM_DIR)/ports/run.test=strobe.log || \
+	  { echo "run strobe's ABORT did not find the realignment reading"; exit 1; }
+	@grep -q '^port checks: START taken at edge [0-9]*, phase 0, drain 1$$' $(SIM_DIR)/ports/run.test=regs,seed=5.log || \
+	  { echo "run regs's START after an ABORT in the record found no drain in flight"; exit 1; }
 
 bench-aborts: $(SIM_MODELS)
 	@mkdir -p $(SIM_DIR)/aborts
 	@for run in $(ABORT_RUNS); do echo "+test=$$run" | sed 's/:/ +/g'; done > $(SIM_DIR)/aborts/runs.txt
 	@$(call port_runs,$(PORT_RTL),$(SIM_DIR)/aborts,$(SIM_DIR)/aborts/runs.txt)
+	@$(call abort_states,$(SIM_DIR)/aborts)
 
 # RTL without the abort fix: its code unit keeps arming after an ABORT and its search units'
 # selects reach the memories unqualified. The sweep's two STARTs on the end of the aborted arming

@@ -4,6 +4,7 @@ module acq_code #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        arm,
+  input  logic        abort,
   output logic        arm_done,
   input  logic        sample_use,
   input  logic [13:0] cfg_start_chip,
@@ -62,10 +63,14 @@ module acq_code #(
   end
 
   // arming steps
+  // an abort ends the arming, or a START soon after it would take the old arm_done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stepping <= 1'b0;
       remaining <= '0;
+      arm_done <= 1'b0;
+    end else if (abort) begin
+      stepping <= 1'b0;
       arm_done <= 1'b0;
     end else begin
       arm_done <= stepping & (remaining == 14'd0);

@@ -145,6 +145,9 @@ module quail_acq #(
   logic [1:0]        buf_ren;
   logic [1:0][7:0]   buf_raddr;
   logic [1:0][31:0]  buf_rdata;
+  logic [7:0]        bank_read_select;
+  logic [1:0]        buf_write_select;
+  logic [1:0]        buf_read_select;
   logic        bin_valid;
   logic [6:0]  bin_index;
   logic [15:0] bin_i;
@@ -308,6 +311,7 @@ module quail_acq #(
     .clk           (smp_clk),
     .rst_n         (smp_rst_sync_n),
     .arm           (code_arm),
+    .abort         (cmd_abort),
     .arm_done      (code_arm_done),
     .sample_use    (sample_use),
     .cfg_start_chip(cfg_start_chip),
@@ -367,13 +371,23 @@ module quail_acq #(
       .write_enable(bank < 4 ? row_a_wen[bank % 4] : row_b_wen[bank % 4]),
       .write_addr  (bank < 4 ? row_a_addr : row_b_addr),
       .write_data  (bank < 4 ? row_a_data : row_b_data),
-      .read_enable (bank_ren[bank]),
+      .read_enable (bank_read_select[bank]),
       .read_addr   (bank_raddr),
       .read_data   (bank_rdata[bank])
     );
   end
 
   // search units run on a gated clock
+  // An abort stops that clock with the units' selects as they were, so the memory ports, which
+  // run on smp_clk, take them only while the clock runs, and not on the first edge of a search,
+  // which still sees the selects of the aborted one.
+  logic search_ports_enable;
+
+  assign search_ports_enable = search_clock_enable & !search_start;
+  assign bank_read_select = bank_ren & {8{search_ports_enable}};
+  assign buf_write_select = buf_wen & {2{search_ports_enable}};
+  assign buf_read_select = buf_ren & {2{search_ports_enable}};
+
   acq_clock_gate u_search_clock_gate (
     .clk    (smp_clk),
     .enable (search_clock_enable),
@@ -430,10 +444,10 @@ module quail_acq #(
     acq_fft_buffer u_fft_buffer (
       .clk         (smp_clk),
       .scan_mode   (scan_mode),
-      .write_enable(buf_wen[buffer]),
+      .write_enable(buf_write_select[buffer]),
       .write_addr  (buf_waddr[buffer]),
       .write_data  (buf_wdata[buffer]),
-      .read_enable (buf_ren[buffer]),
+      .read_enable (buf_read_select[buffer]),
       .read_addr   (buf_raddr[buffer]),
       .read_data   (buf_rdata[buffer])
     );

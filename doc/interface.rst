@@ -185,6 +185,9 @@ result register read during a dwell                      returns the register's 
 handoff not yet taken when the next one is ready         cannot happen: the engine holds the report phase until the word is taken
 strobes closer than 4 cycles                             the later strobe is dropped (see Samples)
 start count in the past                                  ``late_start`` set at the end of arming, engine back to idle
+ABORT against the end of an arming                       the arming ends with the abort, and the next START arms from the beginning
+ABORT against a drain in flight                          the drain writes its block into the banks, unless a START comes first and drops the rest
+ABORT against a bank read                                the search stops, and no bank or FFT-buffer port is selected after that edge
 W1C write to STATUS in the same access as a new event    the event wins: a bit set by the hardware in that cycle stays set
 =======================================================  ===================================================================
 

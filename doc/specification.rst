@@ -56,6 +56,15 @@ report    7      the handoff word is offered on the tracking interface until tak
 Recording stops before the search starts, so the banks are never written and read in the same
 phase. After the handoff word is taken the engine returns to idle.
 
+ABORT returns the engine to idle from any phase on the edge that takes it. It also ends an arming
+in progress, so that arming raises no end of its own later, and a START after the abort arms from
+chip 0 and judges the start count at the end of its own arming. The search units stop with their
+clock where they stand. The bank read ports and the FFT-buffer ports take their selects only while
+the search clock runs, and not on the first edge of a search, whose units still hold the state
+of the aborted one. An abort in the search therefore leaves no memory port selected. The drain of the
+block in flight goes on after an abort in the record and writes that block into the banks, unless a
+new dwell starts first (see Record).
+
 Arm and fill
 ~~~~~~~~~~~~
 
@@ -385,7 +394,9 @@ The macros register their inputs on the rising edge and give read data after the
 every macro read path is a half-cycle path into a flop. Their Liberty is typical only, so figures
 that rest on it are estimates and sign-off adds a 10% derate. Chip selects are held inactive while
 ``scan_mode`` is high. A macro read in the cycle after a write to the same word returns the new
-word; the design never reads and writes one word in the same cycle.
+word; the design never reads and writes one word in the same cycle. Bank port 0 is selected only in
+the record, and after an abort in the record while the block in flight drains. Bank port 1 and
+both FFT-buffer ports are selected only in the search.
 
 Clocks, resets and test
 -----------------------

@@ -203,6 +203,7 @@ foreach iterm [clock_loads $clock_net] {
     continue
   }
   set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_master [$gate getMaster]
   set near {}
   set far {}
   set direct_gate 0
@@ -233,7 +234,8 @@ foreach iterm [clock_loads $clock_net] {
       set copy $gate
       $gate setLocation [expr { $x - [[$gate getMaster] getWidth] / 2 }] [expr { $y - $row_height / 2 }]
     } else {
-      set copy [place_clock_cell $block [$gate getMaster] "[$gate getName]_part$part_index" $x $y]
+      # copies take the gate's own size, since a small first part may have resized the gate
+      set copy [place_clock_cell $block $gate_master "[$gate getName]_part$part_index" $x $y]
       foreach pin {CLK GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }

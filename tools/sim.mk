@@ -177,8 +177,8 @@ ABORTS_BAD := $(SIM_DIR)/aborts-bad
 $(ABORTS_BAD)/rtl/quail_acq.sv: $(RTL_FILES)
 	@mkdir -p $(dir $@)
 	cp $(RTL_FILES) $(dir $@)
-	sed -E -i 's/\.abort([[:space:]]*)\(cmd_abort\)/.abort\1(1'"'"'b0)/; s/= (bank_ren|buf_wen|buf_ren) & \{[0-9]+\{search_clock_enable\}\};/= \1;/' $@
-	! grep -Eq '\.abort[[:space:]]*\(cmd_abort\)|\{search_clock_enable\}' $@
+	sed -E -i 's/\.abort([[:space:]]*)\(cmd_abort\)/.abort\1(1'"'"'b0)/; s/= (bank_ren|buf_wen|buf_ren) & \{[0-9]+\{search_ports_enable\}\};/= \1;/' $@
+	! grep -Eq '\.abort[[:space:]]*\(cmd_abort\)|\{search_ports_enable\}' $@
 
 bench-aborts-fails: $(SIM_MODELS) $(ABORTS_BAD)/rtl/quail_acq.sv
 	@printf '%s\n' '+test=abort_arming +first=0 +last=3' '+test=strobe' > $(ABORTS_BAD)/runs.txt

@@ -170,6 +170,8 @@ export ECO_LEAF_SLEW = 0.225
 export ECO_PARENT_CELL = sky130_fd_sc_hd__clkbuf_8
 export ECO_CLOCK_TRIM_MARGIN = 0.1
 export ECO_CLOCK_TRIM_STAGE_MARGIN = 0.05
+# setup that the routed repair keeps after the clock trim, in this session's view
+export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_REGISTERS = u_track_port.*
 export ECO_HOLD_MARGIN = 0.1
 export ECO_HOLD_CELL = sky130_fd_sc_hd__dlygate4sd1_1

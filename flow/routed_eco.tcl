@@ -218,6 +218,20 @@ if { $setup_before < 0 || $hold_before < 0 } {
   unset_dont_touch $kept
 }
 
+# The trim moves clock arrivals after the setup above was measured: on the layout of the abort
+# fix it took the worst path from +0.345 to +0.148 ns. Setup is measured again and repaired up
+# to ECO_SETUP_MARGIN, which keeps sign-off's slack above the release's +0.25 ns.
+set setup_trimmed [worst_slack -max]
+utl::info FLW 981 [format "setup %.3f ns after the clock trim" $setup_trimmed]
+if { $setup_trimmed < $::env(ECO_SETUP_MARGIN) } {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  set kept [kept_port_buffers]
+  set_dont_touch $kept
+  repair_timing_helper -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  unset_dont_touch $kept
+  utl::info FLW 982 [format "setup %.3f ns after its repair" [worst_slack -max]]
+}
+
 # The tracking port registers take a delay cell ahead of their data input where hold is below
 # ECO_HOLD_MARGIN: sign-off read trk_sample[7] at ff 0.08 ns below this session, because it
 # measures the port budgets from another register near the mean arrival.

@@ -11,7 +11,9 @@ D1 to D4. A reading of the plan's section on power recovery, against the require
 power table of release 1.1, the Liberty tables of the ss and typical corners and the flow's clock
 and repair scripts, gave E1 to E5. A review of clock gates on the SRAM ports, proposed during the
 recovery, against the requirements, the specification, the RTL and the macros' views and netlists,
-gave P1 to P4. Each finding came with a failing case. The plan and this specification were corrected for each.
+gave P1 to P4. A reading of the ABORT command and the START after it through every phase,
+against the requirements, the specification, the interface document, the RTL and the bench, gave
+F1 to F3; nothing was run for it. Each finding came with a failing case. The plan and this specification were corrected for each.
 The table records the findings, their fixes, and the test or run that covers each. A test named
 here that has not passed yet stands in the pending list.
 
@@ -352,8 +354,10 @@ here that has not passed yet stands in the pending list.
      - low
      - The search units' selects would be qualified by a search flag on the free-running clock.
        Withdrawn with P1, and the held selects remain as in release 1.1.
-     - Found by reading the RTL and not run: the bench aborts the search by reset, not by ABORT.
-       It stands in the README's open items.
+     - Run ``aborts-released``: the port checks fail on the RTL of release 1.2 after the ABORT of
+       run ``strobe`` and in runs ``abort_read`` and ``abort_transform``. The selects are now
+       qualified as proposed here (finding F2), and every run passes the port checks on the RTL
+       of release 1.3 (run ``aborts-fixed``).
    * - P4
      - The saving comes from the macros' typical views, which charge every edge the same energy
        (13.81 pJ a bank pin, 9.59 pJ an FFT-buffer pin), while the macros' netlists do far less
@@ -361,3 +365,37 @@ here that has not passed yet stands in the pending list.
      - low
      - Any figure from the change is stated as an estimate on the macros' views.
      - Run ``power-t17``: the macros' Liberty power fell from 42.60 to 0.44 mW.
+   * - F1
+     - An ABORT moves only the sequencer's phase, and the code unit's arming counter keeps
+       counting. A START taken on the edge where the aborted arming ends, or the edge after, sees
+       that end in the arm phase and leaves it while its own arming still steps. With the fill
+       sample inside the new arming, fill and arming share the code unit's steps, and the dwell
+       offers a word with ``late_start`` clear where a late start is required.
+     - high
+     - An ABORT ends the code unit's arming. The specification states it (Dwell).
+     - The arming sweep of runs ``abort_arming`` (start chip 140, 108 chips of arming) lands the
+       second START on every edge from 104 to 114 edges after the aborted one, with the fill
+       sample inside and after the new arming. On the RTL of release 1.2 the STARTs 109 and 110
+       edges apart offered word 0x000000b2_01fa403c with STATUS 0x1000 (run
+       ``aborts-released``). On the RTL of release 1.3 every sweep point ends in a late start or
+       in the model's dwell (run ``aborts-fixed``). ``make bench-aborts-fails`` keeps the failure
+       on the RTL without the fix.
+   * - F2
+     - An ABORT stops the search clock with the realignment unit's bank select and address held,
+       and the banks run on ``smp_clk``. A bank reads one word on every edge through idle and the
+       next record, and on one edge of that record the word is read and written together.
+     - medium
+     - The memories take the search units' selects only while the search clock runs and not on
+       the first edge of a search. The specification states the phases of each memory port.
+     - Port checks bound into the top in the own simulator runs (``make bench-ports``): no port
+       selected outside its phase, no word read and written on one edge. On the RTL of release
+       1.2 run ``strobe`` read bank 7 word 224 from edge 39542 in idle and read and wrote it on
+       edge 57998 of the next record (run ``aborts-released``). Every run passes on the RTL of
+       release 1.3 (run ``aborts-fixed``).
+   * - F3
+     - The FFT's held busy, read and write flags keep the buffer selects high after an ABORT in
+       the search, so each buffer rewrites one word on every edge until the next search.
+     - low
+     - As F2.
+     - The port checks of F2: FFT buffer 0 written on every idle edge after the ABORTs of runs
+       ``strobe`` and ``abort_transform`` on the RTL of release 1.2, none on that of release 1.3.

@@ -166,6 +166,19 @@ def write_internals(name, cfg, lanes, result):
         (INTERNALS / ('%s.%s.hex' % (name, suffix))).write_text(hex_lines(words, 8))
 
 
+def boundary_freq(freq, rate, start, sample):
+    """freq with its low 26 bits set so that the carrier phase of this record sample lies above a
+    table boundary by no more than the phase's bits 23:0, or None where no such value exists."""
+    above = (model.signed(rate, 24) * (sample * (sample - 1) // 2)) >> 24
+    target = (-((start & 3) << 24) - above) % (1 << 26)
+    twos = (sample & -sample).bit_length() - 1
+    if target % (1 << twos):
+        return None
+    modulus = 1 << (26 - twos)
+    low = (target >> twos) * pow(sample >> twos, -1, modulus) % modulus
+    return (freq & ~0x3FF_FFFF) | low
+
+
 def planted_notes(phase, bin_, hypothesis, amplitude, cfg, lanes):
     c = model.config(cfg)
     length = c['BLOCK_LEN']
@@ -276,6 +289,17 @@ def main():
                          CODE_FREQ=0x8000_0000 + 0x400000, DRIFT_STEP=[0, 0, 0], CHIRP_RATE=[0, 0, 0])
     planted_case('start_3000', ahead, 32, 8, phase=33, bin_=127, hypothesis=0, amplitude=0.3, start_at=200,
                  notes=('START_COUNT is 3000 samples ahead, code NCO 0.2% fast',))
+
+    # E5b phase 11,468 above the boundary of table indexes 13 and 14 at record sample 6345, less
+    # than the carries that the accumulator's bit 3 adds by then (28,552)
+    carrier = aligned(dwell_config(
+        111, START_COUNT=400, CODE_START=300, CODE_START_SEC=31, COMBINE_SHIFT=2, CARR_RATE_B=0xAA8553,
+        DRIFT_STEP=[0, 200, -200 & 0xFFFF], CHIRP_RATE=[0, 4000, -4000 & 0xFFFFFF]), 32, 44)
+    carrier['CARR_FREQ_B'] = boundary_freq(0xE000_1234, carrier['CARR_RATE_B'], carrier['CARR_PHASE_B'], 6345)
+    planted_case('carrier', carrier, 32, 11, phase=44, bin_=30, hypothesis=0, amplitude=0.3,
+                 notes=('CARR_FREQ_B 0x%08x, CARR_RATE_B 0x%06x, CARR_PHASE_B %d: E5b phase 11468 above a '
+                        'table boundary at record sample 6345' % (
+                            carrier['CARR_FREQ_B'], carrier['CARR_RATE_B'], carrier['CARR_PHASE_B']),))
 
     # 24 lanes, with a block length written below 64
     narrow = dwell_config(

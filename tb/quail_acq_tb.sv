@@ -1412,6 +1412,15 @@ module quail_acq_tb;
     assert (offers == 0) else fail("aborted search offered a word");
     stream_zero = 1'b0;
     reg_check(ADDR_SAMPLE_COUNT, 32'(port_count), "SAMPLE_COUNT");
+    carrier_dwell();
+  endtask
+
+  // the E5b phase lands just above a table boundary on one record sample, so the low bits of the
+  // carrier registers and of the phase accumulator decide one table index
+  task automatic carrier_dwell();
+    reset_both();
+    dwell_begin("carrier");
+    dwell_finish();
   endtask
 
   // sample-domain reset around an acknowledged access

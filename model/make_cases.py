@@ -222,6 +222,19 @@ def saturate_case():
     return {'cfg': cfg, 'lanes': 32, 'seed': 10, 'phase': 27, 'bin_': 12, 'hypothesis': 0, 'amplitude': 1.0}
 
 
+def carrier_case():
+    """planted_case arguments of the carrier case, which the model's tests read too.
+
+    The E5b phase lies 11,468 above the boundary of table indexes 13 and 14 at record sample 6345,
+    less than the carries that the accumulator's bit 3 adds by then (28,552).
+    """
+    cfg = aligned(dwell_config(
+        111, START_COUNT=400, CODE_START=300, CODE_START_SEC=31, COMBINE_SHIFT=2, CARR_RATE_B=0xAA8553,
+        DRIFT_STEP=[0, 200, -200 & 0xFFFF], CHIRP_RATE=[0, 4000, -4000 & 0xFFFFFF]), 32, 44)
+    cfg['CARR_FREQ_B'] = boundary_freq(0xE000_1234, cfg['CARR_RATE_B'], cfg['CARR_PHASE_B'], 6345)
+    return {'cfg': cfg, 'lanes': 32, 'seed': 11, 'phase': 44, 'bin_': 30, 'hypothesis': 0, 'amplitude': 0.3}
+
+
 def main():
     global OUTPUT, INTERNALS
     arguments = sys.argv[1:]
@@ -290,16 +303,12 @@ def main():
     planted_case('start_3000', ahead, 32, 8, phase=33, bin_=127, hypothesis=0, amplitude=0.3, start_at=200,
                  notes=('START_COUNT is 3000 samples ahead, code NCO 0.2% fast',))
 
-    # E5b phase 11,468 above the boundary of table indexes 13 and 14 at record sample 6345, less
-    # than the carries that the accumulator's bit 3 adds by then (28,552)
-    carrier = aligned(dwell_config(
-        111, START_COUNT=400, CODE_START=300, CODE_START_SEC=31, COMBINE_SHIFT=2, CARR_RATE_B=0xAA8553,
-        DRIFT_STEP=[0, 200, -200 & 0xFFFF], CHIRP_RATE=[0, 4000, -4000 & 0xFFFFFF]), 32, 44)
-    carrier['CARR_FREQ_B'] = boundary_freq(0xE000_1234, carrier['CARR_RATE_B'], carrier['CARR_PHASE_B'], 6345)
-    planted_case('carrier', carrier, 32, 11, phase=44, bin_=30, hypothesis=0, amplitude=0.3,
+    # E5b phase just above a table boundary at one record sample
+    carrier = carrier_case()
+    c = carrier['cfg']
+    planted_case('carrier', **carrier,
                  notes=('CARR_FREQ_B 0x%08x, CARR_RATE_B 0x%06x, CARR_PHASE_B %d: E5b phase 11468 above a '
-                        'table boundary at record sample 6345' % (
-                            carrier['CARR_FREQ_B'], carrier['CARR_RATE_B'], carrier['CARR_PHASE_B']),))
+                        'table boundary at record sample 6345' % (c['CARR_FREQ_B'], c['CARR_RATE_B'], c['CARR_PHASE_B']),))
 
     # 24 lanes, with a block length written below 64
     narrow = dwell_config(

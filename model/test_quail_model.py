@@ -672,6 +672,54 @@ def test_saturation_check_catches_sums_within_range():
         check_saturation(sums, 4)
 
 
+# carrier case
+
+def lost_bit_index(freq, rate, count, start, bit):
+    """Table indexes of a carrier NCO whose phase accumulator reads this bit as 0."""
+    phase, frequency = (start & 0xFF) << 48, freq << 24
+    rate_extended = model.signed(rate, 24)
+    index = []
+    for _ in range(count):
+        phase &= ~(1 << bit)
+        index.append(phase >> 50)
+        phase = (phase + frequency) % (1 << 56)
+        frequency = (frequency + rate_extended) % (1 << 56)
+    return np.array(index, dtype=np.int64)
+
+
+@lru_cache(maxsize=None)
+def carrier_samples():
+    args = make_cases.carrier_case()
+    cfg, samples = make_cases.planted_input(
+        args['cfg'], args['lanes'], args['seed'], args['phase'], args['bin_'], args['hypothesis'], args['amplitude'])
+    return cfg, tuple(samples)
+
+
+def check_lost_bit_seen(cfg, samples, bit, monkeypatch):
+    c = model.config(cfg)
+    expected = model.run_dwell(c, samples, 32)['registers']
+    carrier_index = model.carrier_index
+
+    def e5b_bit_lost(freq, rate, count, start=0):
+        if (freq, rate, start) != (c['CARR_FREQ_B'], c['CARR_RATE_B'], c['CARR_PHASE_B']):
+            return carrier_index(freq, rate, count, start)
+        return lost_bit_index(freq, rate, count, start, bit)
+
+    monkeypatch.setattr(model, 'carrier_index', e5b_bit_lost)
+    assert model.run_dwell(c, samples, 32)['registers'] != expected
+
+
+def test_carrier_case_sees_lost_phase_bit(monkeypatch):
+    check_lost_bit_seen(*carrier_samples(), 3, monkeypatch)
+
+
+def test_lost_bit_check_catches_rate_of_zero(monkeypatch):
+    # with no rate, bits 23:0 of the phase stay 0
+    cfg, samples = carrier_samples()
+    with pytest.raises(AssertionError):
+        check_lost_bit_seen(dict(cfg, CARR_RATE_B=0), samples, 3, monkeypatch)
+
+
 # sample-by-sample reference
 
 def reference_dwell(cfg, samples, lanes):

@@ -10,8 +10,8 @@ drivers of the tracking outputs.
 
 ``make views`` writes the views of each revision from its final routed database and merged GDS,
 then checks each of them in a fresh session. A ``README`` in each views folder lists the files.
-The figures below are from run ``views-1.2`` (``make views`` on the layouts of commit 3d8c804,
-release 1.2).
+The figures below are from run ``views-1.3`` (``make views`` on the layouts of commit a973f5a,
+release 1.3).
 
 ================  ==============================  =====================================  ======================
 revision          routed database and GDS         constraints                            views
@@ -49,8 +49,8 @@ finish     ``flow/north_finish.tcl``  placement and routing checked, database an
 
 The GDS is then merged as the base's, with the pin shapes copied to datatype 20. The constraints
 are the base's with the tracking share at 65% of the period in the functional mode. On the layouts
-of release 1.2 the change sized 42 drivers and spliced 125 routed nets, with 9 cells added and 4
-removed. The slowest tracking output driver reads 0.355 ns of slew at ss.
+of release 1.3 the change sized 44 drivers and spliced 127 routed nets, with 19 cells added and 6
+removed. The slowest tracking output driver reads 0.371 ns of slew at ss.
 
 Views
 -----
@@ -142,29 +142,28 @@ group           figure             base                    north
 --------------  -----------------  ----------------------  ----------------------
 \               \                  ss      tt      ff      ss      tt      ff
 ==============  =================  ======  ======  ======  ======  ======  ======
-tracking out    clock-to-output    4.013   2.211   1.489   4.013   2.207   1.484
+tracking out    clock-to-output    3.943   2.199   1.499   3.968   2.212   1.507
                 (max)
-tracking out    clock-to-output    3.466   1.918   1.299   3.456   1.920   1.302
+tracking out    clock-to-output    3.432   1.935   1.331   3.412   1.935   1.332
                 (min)
-tracking in     setup              -0.424  -0.410  -0.316  -0.426  -0.410  -0.317
-tracking in     hold               1.729   1.044   0.753   1.731   1.047   0.754
-register out    clock-to-output    3.669   1.961   1.277   3.669   1.961   1.277
+tracking in     setup              -0.235  -0.349  -0.307  -0.227  -0.344  -0.304
+tracking in     hold               1.595   1.010   0.752   1.581   1.004   0.749
+register out    clock-to-output    4.043   2.145   1.393   4.043   2.145   1.393
                 (max)
-register out    clock-to-output    2.922   1.583   1.048   2.922   1.583   1.048
+register out    clock-to-output    2.758   1.506   0.993   2.758   1.506   0.993
                 (min)
-register in     setup              1.398   0.641   0.372   1.398   0.641   0.372
-register in     hold               0.483   0.332   0.254   0.483   0.332   0.254
+register in     setup              1.231   0.558   0.317   1.231   0.558   0.317
+register in     hold               0.579   0.395   0.300   0.579   0.395   0.300
 ==============  =================  ======  ======  ======  ======  ======  ======
 
 The tracking outputs are ``trk_handoff[63:0]`` and ``trk_handoff_valid``, the tracking inputs
 ``trk_sample[15:0]``, ``trk_sample_valid`` and ``trk_handoff_ready``. The register outputs are
 ``reg_rdata[31:0]`` and ``reg_ack``, the register inputs ``reg_req``, ``reg_write``,
 ``reg_addr[15:2]`` and ``reg_wdata[31:0]``. The north revision's tracking outputs differ from
-the base's by at most 10 ps, because its change sizes their drivers for the longer wires to the
-north edge. Its register port is unchanged. The figures are those of release 1.2 (run
-``views-1.2``). The register port's arcs are about 1.2 ns shorter at ss than in release 1.1,
-and the ``reg_clk`` tree's insertion delay 0.7 ns shorter (1.19 to 1.26 ns against 1.88 to
-2.08 ns at ss, ``make check-clock``).
+the base's by at most 25 ps, because its change sizes their drivers for the longer wires to the
+north edge. Its register port is unchanged. The figures are those of release 1.3 (run
+``views-1.3``). The ``reg_clk`` tree's insertion delay is 1.23 to 1.25 ns at ss (``make
+check-clock``).
 
 Clock insertion delay
 ---------------------
@@ -180,18 +179,18 @@ removed.
 ========  ======  =========  =========  =========
 revision  corner  min (ns)   max (ns)   mean (ns)
 ========  ======  =========  =========  =========
-base      ss      2.591      2.724      2.641
-base      tt      1.470      1.541      1.497
-base      ff      1.012      1.055      1.030
-north     ss      2.591      2.728      2.645
-north     tt      1.470      1.543      1.500
-north     ff      1.012      1.056      1.031
+base      ss      2.761      2.849      2.801
+base      tt      1.576      1.648      1.622
+base      ff      1.084      1.149      1.129
+north     ss      2.761      2.849      2.802
+north     tt      1.576      1.648      1.622
+north     ff      1.084      1.149      1.129
 ========  ======  =========  =========  =========
 
 The port budgets of the constraints are counted from the mean arrival over every register, and the
-tracking port registers are clocked within 0.07 ns of it at ss. The two revisions agree within
-4 ps, because the change holds every clock wire. The figures are those of release 1.2 (run
-``views-1.2``).
+tracking port registers are clocked within 0.06 ns of it at ss. The two revisions agree within
+1 ps, because the change holds every clock wire. The figures are those of release 1.3 (run
+``views-1.3``).
 
 Constraints
 -----------

@@ -149,17 +149,17 @@ drives up to twelve clock gates, drivers of ungated registers or SRAM clock pins
 use a double-width, double-spacing rule on met3 and met4. No clock cell lies over a macro.
 ``reg_clk`` has a tree of its own. The figures below are measured by ``make check-clock`` at the
 slow corner with the maximum RC and derates off, over every sink, SRAM pins included (layout of
-commit 3d8c804, run ``release-base-1.2``):
+commit a973f5a, run ``release-base-1.3``):
 
 =============  ======  ==========================  =========  ======
 clock          sinks   insertion delay (ns)        skew (ns)  limit
 =============  ======  ==========================  =========  ======
-``smp_clk``    15,404  2.501 to 2.887              0.386      3.5 ns, 0.6 ns
-``reg_clk``    95      1.193 to 1.262              0.070      3.5 ns, 0.6 ns
+``smp_clk``    15,404  2.579 to 2.926              0.348      3.5 ns, 0.6 ns
+``reg_clk``    95      1.225 to 1.250              0.025      3.5 ns, 0.6 ns
 =============  ======  ==========================  =========  ======
 
-The mean ``smp_clk`` arrival is 2.646 ns, and the 118 tracking port registers are clocked from
-0.070 ns before it to 0.067 ns after it.
+The mean ``smp_clk`` arrival is 2.732 ns, and the 118 tracking port registers are clocked from
+0.016 ns before it to 0.059 ns after it.
 
 The tracking bank's registers must be clocked at about the insertion delay of the tracking port
 registers, which the hand-off Liberty states as the clock-to-output and setup of the ``trk_*``

@@ -451,22 +451,22 @@ branch takes a delay cell at its highest input whose sinks all arrive more than 
 the latest, once on the placement's estimate and once more on the routed wires. The tracking
 port registers are held apart from that balance and brought to the mean arrival by the size of
 their last stages and drivers and by delay cells. The figures below are taken from the routed
-tree of commit 3d8c804 (run ``release-base-1.2``'s layout) at ss with the maximum RC and derates
+tree of commit a973f5a (run ``release-base-1.3``'s layout) at ss with the maximum RC and derates
 off, over the latest sink of each last stage:
 
 ====================================================  ==============
 level                                                 ns
 ====================================================  ==============
-pin to the last drawn stage (five or seven stages)    1.40 to 2.67
-last drawn stage to gate, driver or SRAM clock pin    0.06 to 0.88
+pin to the last drawn stage (five or seven stages)    1.56 to 2.77
+last drawn stage to gate, driver or SRAM clock pin    0.06 to 0.84
 gate or driver to register, driving directly          0.19 to 0.44
-gate copy to register through one builder level       0.56 to 0.94
-insertion delay, every sink                           2.50 to 2.89
+gate copy to register through one builder level       0.55 to 0.92
+insertion delay, every sink                           2.58 to 2.93
 ====================================================  ==============
 
 The insertion delay must not exceed 3.5 ns and the skew 0.6 ns. The tree is built for 3.3 ns
 and 0.45 ns, so that a revision made on the routed layout with the tree frozen keeps margin, and
-it meets both with 0.39 ns of skew. The tracking port registers are clocked within 0.07 ns of the
+it meets both with 0.35 ns of skew. The tracking port registers are clocked within 0.06 ns of the
 mean arrival, which the port budgets count from.
 ``reg_clk`` has a tree of its own from the builder.
 

@@ -168,7 +168,7 @@ def write_internals(name, cfg, lanes, result):
 
 def boundary_freq(freq, rate, start, sample):
     """freq with its low 26 bits set so that the carrier phase of this record sample lies above a
-    table boundary by no more than the phase's bits 23:0, or None where no such value exists."""
+    table boundary by its bits 23:0 alone, or None where no such value exists."""
     above = (model.signed(rate, 24) * (sample * (sample - 1) // 2)) >> 24
     target = (-((start & 3) << 24) - above) % (1 << 26)
     twos = (sample & -sample).bit_length() - 1

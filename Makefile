@@ -62,6 +62,25 @@ check-reset-order-fails: $(RESET_ORDER_BAD) $(SRAM_LIBS)
 	@grep -q ': FAIL$$' $(RESET_ORDER_DIR)/bad.log
 	@echo "check-reset-order failed the old synchronizer on its port register and reset, through the clear arc"
 
+# surviving mutants: miters of the units each mutant reaches, proved with ABC one job at a time
+# on four cores; each mutant that is not equal has a check that must find its counterexample
+MUTANT_PROOFS_DIR = $(BUILD)/checks/mutant_proofs
+MUTANT_PROOFS_RTL ?= rtl
+MUTANT_PROOFS ?= realign_load_valid fft_fill_valid_pins control_fill_start control_fill_unmatched
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@rm -rf $(MUTANT_PROOFS_DIR)
+	@mkdir -p $(MUTANT_PROOFS_DIR)
+	@python3 checks/mutant_proofs/generate.py --rtl $(MUTANT_PROOFS_RTL) --out $(MUTANT_PROOFS_DIR) \
+	  > $(MUTANT_PROOFS_DIR)/generate.log
+	@fail=0; count=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  count=$$((count+1)); \
+	  python3 checks/mutant_proofs/prove.py $$proof $(MUTANT_PROOFS_DIR)/$$proof || fail=$$((fail+1)); \
+	done; \
+	echo "mutant-proofs: $$fail of $$count proofs failed"; test $$fail -eq 0
+
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model-test power-classes-fails function bench-lanes24 bench-four-state bench-saturation-fails bench-ports \
 	bench-aborts-fails check-latency \

@@ -64,3 +64,11 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "views-1.2", "e850033 (layout of 3d8c804)", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`power_recovery`"
    "release-north-1.2", "e850033 (layout of 3d8c804)", "north revision, sign-off, release bars", "+0.455", "0", "+0.041 (ff)", "0", "0", "7,816,489 (core)", ":doc:`power_recovery`"
    "north-goals", "d8b6848 (layout of 3d8c804)", "north revision, sign-off, partial (goals with power)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`power_recovery`"
+   "aborts-released", "c225f61 (bench) on the RTL of 05fb885", "RTL: simulator runs with port checks", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`aborts`"
+   "layout-abort-fix", "40869a3 and cf0d64d (abort fix, first form)", "GDS, sign-off, partial (timing, clocks, power)", "+0.408, +0.736", "0", "+0.065, +0.076 (ff)", "0", "n/a", "n/a", ":doc:`aborts`"
+   "layout-1.3-trim", "74c585d", "GDS, sign-off, partial (timing, clocks, power)", "+0.199", "0", "+0.056 (ff)", "0", "n/a", "n/a", ":doc:`aborts`"
+   "aborts-fixed", "920a61c", "RTL: simulator runs with port checks", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`aborts`"
+   "power-1.3", "2ae9069", "GDS, sign-off, partial (timing, clocks, power): 175.69 mW", "+0.403", "0", "+0.056 (ff)", "0", "n/a", "n/a", ":doc:`aborts`"
+   "function-1.3", "a973f5a", "RTL: bench, coverage, mutants (CI)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`rtl_freeze`"
+   "views-1.3", "a973f5a", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`aborts`"
+   "mutant-proofs-1.3", "029e9a3", "RTL: proofs of the surviving mutants", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`aborts`"

@@ -46,3 +46,23 @@ design has 35,666 cells (sign-off's ``synth_cells``).
 Clock gates on the SRAM ports were tried on top of 4c1fe73 (trial 17 of
 ``runs/power_recovery.rst``), and withdrawn after the review findings P1 to P4. The RTL of
 release 1.2 does not contain them.
+
+Aborts, release 1.3
+-------------------
+
+New tests on the RTL of release 1.2 found two faults after an ABORT (findings F1 to F3 of the
+design review): a START on the edge where an aborted arming ended took that end as its own, and
+the search units' memory selects stayed high after an ABORT in the search. The failing runs are
+the reason for commit 581d7b2, which ends the code unit's arming at an ABORT and gives the
+memories those selects only while the search clock runs and not on a search's first edge
+(``runs/aborts.rst``). The RTL is frozen again at 581d7b2. The synthesized design has 35,725
+cells (sign-off's ``synth_cells``), and sign-off's equivalence check proves the netlists of the
+release runs against this RTL (run ``release-base-1.3``).
+
+On it the bench's twelve runs, which gained the drain case, an ABORT in the search and the
+carrier case, cover 99.91% of the lines and 99.03% of the branches, and catch 30 of 30 mutants
+over all modules and 17 of 20 in control logic, one more proved equivalent and two set aside by
+sign-off's rule (run ``function-1.3``, CI's function step at commit a973f5a). The three survivors
+are the reset of ``u_realign.load_valid``, proved equal at every port, bit 31 of the port's sample
+count, which needs 2^31 samples, and ``phase == WAIT`` in ``u_control.fill_start``, whose proof
+is undecided (``runs/aborts.rst``, Surviving mutants).

@@ -178,13 +178,13 @@ budgeted together.
 The block's power is taken from the bench's sustained workload in two windows, because the lane
 array works only while a dwell records. Both include the 4 mW of each bank and 6 mW of each FFT
 buffer that the specification assumes, and are estimates, because the SRAM views are typical
-only (run ``release-base-1.2``):
+only (run ``release-base-1.3``):
 
 ==========================  ==========  ============  ===============
 window                      power (mW)  of it, clock  static drop
 ==========================  ==========  ============  ===============
-record, samples at full     175.8       30.8          0.046%
-search                      120.7       19.6          0.046%
+record, samples at full     175.7       30.7          0.046%
+search                      120.6       19.4          0.046%
 ==========================  ==========  ============  ===============
 
 The clock figure is the ``smp_clk`` tree from the project's table by class (``make
@@ -196,7 +196,7 @@ gated clock runs 132 cycles of 256. At the specification's 81,840 samples a bloc
 in 327,360 cycles. Scaling the power of the shadow gates' clock trees and of the registers they
 clock by that share, and leaving every other instance as in the record window, gives about
 159 mW over a dwell at the specification's block length (``make power-operation``, on the
-table of run ``release-base-1.2``). The estimate leaves the gate copies as measured, because their
+table of run ``power-1.3``). The estimate leaves the gate copies as measured, because their
 clock pins run every cycle, and it also leaves the combine unit's activity during the drain as
 measured, so it is high. The ring's gate stops the lane array's accumulators in the search, which
 is why the search draws 36 mW less than in release 1.1.

@@ -214,3 +214,21 @@ macro models' memory, which changes only on a write. ``done`` is taken as 0 afte
 final phase. The proofs cover the units that each mutant reaches, with free inputs at the cut,
 and the two parts of the proof for the fill_valid constant are joined by the argument above,
 not by a tool.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit a973f5a found every layout stage up to date
+and ran the base's whole sign-off with the release bars, its power and drop over the search
+window, and the own checks (run ``release-base-1.3``)::
+
+    SIGNOFF PASS quail_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... synth_cells=35725 die_area_um2=7.9377e+06 ... power_mw=175.69 period_ns=12.219 setup_slack_ns=0.40276 hold_slack_ns=0.055929 ...
+    search window: power_mw=120.55, drop 0.046% (VDD) and 0.042% (VSS)
+    signoff: 0 failed
+
+The record check compares every figure with ``runs/signoff.csv`` of release 1.2 and passes (setup
+0.403 against 0.455 ns, power 175.69 against 175.8 mW, 35,725 against 35,666 cells). The north
+revision's sign-off ran beside the base's last checks, with the same commands as ``make
+signoff-north``: its whole run, then its search window and its own checks in a second process
+(run ``release-north-1.3``).

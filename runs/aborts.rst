@@ -232,3 +232,14 @@ The record check compares every figure with ``runs/signoff.csv`` of release 1.2 
 revision's sign-off ran beside the base's last checks, with the same commands as ``make
 signoff-north``: its whole run, then its search window and its own checks in a second process
 (run ``release-north-1.3``).
+
+The north revision::
+
+    SIGNOFF PASS quail_acq_north: 31 passed; not applicable: rebuilt, levels, faults
+    goals: touched_instances 53 (at most 1500), power_mw 175.69 (at most 176)
+    frozen: 0 changes to ports, logic, clock tree and outline
+    search window: power_mw=120.55, drop 0.046%
+    signoff-north: 0 failed (search window and own checks)
+
+Its change sized 44 drivers and spliced 127 routed nets, and every sink's clock stays within
+2.8 ps in arrival and 0.7 ps in slew of the base's (``make check-north-clock``).

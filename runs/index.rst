@@ -73,3 +73,4 @@ slow corner (ss, 1.60 V, 100 C) in the functional mode unless the record says ot
    "views-1.3", "a973f5a", "hand-off views, both revisions", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`aborts`"
    "mutant-proofs-1.3", "029e9a3", "RTL: proofs of the surviving mutants", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", ":doc:`aborts`"
    "release-base-1.3", "a973f5a", "sign-off, release bars", "+0.403", "0", "+0.056 (ff)", "0", "0", "7,816,489 (core)", ":doc:`aborts`"
+   "release-north-1.3", "a973f5a", "north revision, sign-off, release bars", "+0.403", "0", "+0.056 (ff)", "0", "0", "7,816,489 (core)", ":doc:`aborts`"

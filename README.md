@@ -15,120 +15,123 @@ two FFT buffers at the north-west, the lane array in the north region, and the d
 tree of inverters (red) from the pin on the north edge down to the clock gates, drivers and SRAM
 clock pins. Over the lane array it reaches the ring's 847 gate copies.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 recovers power on the released block with every target of release 1.1 kept. It
-delivers the same two revisions: the base, `quail_acq`, with the tracking interface on the east
-edge, and the north revision, `quail_acq_north`, which moves the 83 tracking pins to the north
-edge by a scripted change on the base's routed layout, with the clock tree frozen and the
-tracking budgets at 65% (`flow/north_*.tcl`, `eco/`). Both come with their routed databases,
-GDS, LEF abstracts, Liberty at ss, tt and ff, netlists, SPEF and SDC (`make views`,
-`doc/handoff.rst`), and both are **signed off**.
+Release 1.3 closes the test gaps that release 1.2 left open and fixes the two faults that the new
+tests found, with every target of release 1.2 kept. It delivers the same two revisions: the base,
+`quail_acq`, with the tracking interface on the east edge, and the north revision,
+`quail_acq_north`, which moves the 83 tracking pins to the north edge by a scripted change on the
+base's routed layout, with the clock tree frozen and the tracking budgets at 65%
+(`flow/north_*.tcl`, `eco/`). Both come with their routed databases, GDS, LEF abstracts, Liberty
+at ss, tt and ff, netlists, SPEF and SDC (`make views`, `doc/handoff.rst`), and both are
+**signed off**.
 
-The lane ring's 6,144 accumulator flops now run on a clock gate on `pair_enable` in each group
-of eight lanes (an RTL change after freeze, for the power it saves, `runs/rtl_freeze.rst`). The
-sample-clock tree drives the ring's flops from 847 gate copies, sizes its drivers and leaves to
-their load, draws lightly loaded stages as `clkinv_8`, and balances each early branch at its
-highest early input (`runs/power_recovery.rst`).
+The bench now aborts every phase at three offsets and runs a whole dwell after each ABORT,
+sweeps a START across the end of an aborted arming, drops a drain in flight at a new dwell, and
+sees bit 3 of the E5b carrier phase. Port checks bound into the top in the project's own
+simulator runs check every memory select against its phase (`make bench-ports`). On the RTL of
+release 1.2 the sweep offered a word where a late start is required, and an ABORT in the search
+left a bank read port selected, so that one word was read and written on one edge in the next
+record (findings F1 to F3 of `doc/design_review.rst`). The RTL now ends the code unit's arming at
+an ABORT and gives the memories the search units' selects only while the search clock runs
+(`runs/aborts.rst`, RTL frozen again in `runs/rtl_freeze.rst`).
 
-| power over the workload's window | release 1.1 | release 1.2 | limit |
-|---|---|---|---|
-| record, samples at full rate | 188.0 mW | 175.8 mW | 176.0 mW |
-| search | 156.7 mW | 120.7 mW | |
-| `smp_clk` tree, record (project's table by class) | 34.6 mW | 30.8 mW | |
-| estimate at the specification's 81,840 samples a block | | 159.1 mW | |
+| power over the workload's window | release 1.1 | release 1.2 | release 1.3 | limit |
+|---|---|---|---|---|
+| record, samples at full rate | 188.0 mW | 175.8 mW | 175.7 mW | 176.0 mW |
+| search | 156.7 mW | 120.7 mW | 120.6 mW | |
+| `smp_clk` tree, record (project's table by class) | 34.6 mW | 30.8 mW | 30.7 mW | |
+| estimate at the specification's 81,840 samples a block | | 159.1 mW | 159.0 mW | |
 
 The figures include the 44 mW that the specification assumes for the macros, and are estimates,
-because the SRAM views are typical only. The plan aimed at 172 mW. Clock gates on the SRAM ports
-reached 133.6 mW in a trial and were withdrawn after their review (findings P1 to P4 of
-`doc/design_review.rst`).
+because the SRAM views are typical only.
 
-Figures come from the layout of commit 3d8c804. `build/` was emptied and `make gds north` built
-both revisions at commit 8b2c3f7, whose layout sources are those of 3d8c804, and the routed DEF
-came out the same as that of trial 20. The sign-off command renewed `runs/signoff.csv` with
-`--record` runs of each revision on that build (`--only size,placement,routing,power,slack,
-constrained,exceptions,bench`, and `frozen,goals` on the north revision; run record-1.2). `make
-signoff SIGNOFF_FLAGS=--release` at commit e850033 then found the layout stages up to date
-(synthesis ran again and wrote the same netlist) and ran each revision's whole sign-off with the
-release bars, the power and drop over the search window and the own checks (runs
-release-base-1.2 and release-north-1.2). Runs are in `runs/index.rst`. Release 1.1 is rebuilt by
-`make` at commit 68969c9.
+Figures come from commit a973f5a. `build/` was emptied and `make gds north` built both revisions
+from it, then `make views` (run views-1.3). `make signoff SIGNOFF_FLAGS=--release` at that commit
+found the layout stages up to date and ran the base's whole sign-off with the release bars, the
+power and drop over the search window and the own checks (run release-base-1.3). The north
+revision's sign-off ran beside the base's last checks with the same commands as `make
+signoff-north` (run release-north-1.3). Later commits add `make mutant-proofs` and change
+documents and a docstring of the case generator only. Runs are in
+`runs/index.rst`. Release 1.2 is rebuilt by `make` at commit 05fb885.
 
 ### Base, `quail_acq`
 
-`SIGNOFF PASS quail_acq: 30 passed`, with the release bars and the record compared (run release-base-1.2).
+`SIGNOFF PASS quail_acq: 30 passed`, with the release bars and the record compared (run release-base-1.3).
 
 | target | limit | measured |
 |---|---|---|
-| sample clock at ss, 1.60 V, 100 C, 5% OCV | setup slack >= 0 at 12.2189 ns, kept at +0.25 ns | +0.455 ns (TNS 0) |
-| hold at ff, 1.95 V, -40 C | >= 0 | +0.041 ns, at a ring shift in lane 14 (+0.068 ns in release 1.1); tracking sample inputs +0.134 ns |
-| shift mode, `scan_en` free | slack >= 0 at 40 ns | +13.723 ns setup, +0.041 ns hold |
-| power over the record | <= 176.0 mW | 175.8 mW |
-| size | about 37,000 cells, 24 to 32 lanes | 35,666 cells at 32 lanes (sign-off's `synth_cells`) |
+| sample clock at ss, 1.60 V, 100 C, 5% OCV | setup slack >= 0 at 12.2189 ns, kept at +0.25 ns | +0.403 ns (TNS 0) |
+| hold at ff, 1.95 V, -40 C | >= 0 | +0.056 ns, at a shadow shift in lane 11; tracking outputs +0.322 ns |
+| shift mode, `scan_en` free | slack >= 0 at 40 ns | +13.499 ns setup, +0.056 ns hold |
+| power over the record | <= 176.0 mW | 175.7 mW (175.69) |
+| size | about 37,000 cells, 24 to 32 lanes | 35,725 cells at 32 lanes (sign-off's `synth_cells`) |
 | search throughput | <= 1,100 cycles a transform | 941 |
 | sample latency | last accumulator write by edge 8 | edge 8 in lane 0 and lane 31 (`make check-latency`) |
-| insertion delay, `smp_clk` | <= 3.5 ns (built for 3.3 ns) | 2.501 to 2.887 ns (`make check-clock`) |
-| skew, `smp_clk` | <= 0.6 ns (built for 0.45 ns) | 0.386 ns |
-| tracking port registers | within 0.1 ns of the mean arrival | -0.070 to +0.067 ns |
-| port-register skew | sign-off's rule | 0.135 ns at ss in the functional mode at ss |
-| clock-pin slew at typical | <= 150 ps | 113.1 ps |
-| outline | 7.80 to 7.96 mm2 of die at 45% | 3,445.4 x 2,303.8 um (7.94 mm2), 44.3% |
+| insertion delay, `smp_clk` | <= 3.5 ns (built for 3.3 ns) | 2.579 to 2.926 ns (`make check-clock`) |
+| skew, `smp_clk` | <= 0.6 ns (built for 0.45 ns) | 0.348 ns |
+| tracking port registers | within 0.1 ns of the mean arrival | -0.016 to +0.059 ns |
+| port-register skew | sign-off's rule | 0.123 ns at ss in the functional mode |
+| clock-pin slew at typical | <= 150 ps | 114.6 ps |
+| outline | 7.80 to 7.96 mm2 of die at 45% | 3,445.4 x 2,303.8 um (7.94 mm2), 44.2% |
 | routing layers | signals on met1 to met4 | met1 to met4, grid on met4 and met5 |
 | static IR drop | <= 2% a rail | 0.046% over the record, 0.046% over the search (estimates) |
 | scan | 16 chains, none mixing domains | 15 on `smp_clk`, 1 on `reg_clk`, all flushed on the routed netlist |
 | reset order | no reset pin reaches a port register | 17 endpoints, all in the two reset synchronizers |
-| coverage | 90% of lines and branches | 99.7% and 98.9% |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 |
+| coverage | 90% of lines and branches | 99.9% and 99.0% |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 |
 | DRC, LVS, antennas, routing, electrical | clean | clean |
 
 ### North revision, `quail_acq_north`
 
 `SIGNOFF PASS quail_acq_north: 31 passed`, with the release bars, the record compared and its [frozen] comparison against the
-base's routed DEF included (run release-north-1.2). The figures not listed are the base's.
+base's routed DEF included (run release-north-1.3). The figures not listed are the base's.
 
 | target | limit | measured |
 |---|---|---|
 | tracking interface | north edge, committed order | 83 pins in order (`make check-north-pins`) |
-| tracking inputs at ss, 65% budget | setup slack >= 0 | +1.753 ns |
-| tracking outputs at ss, 65% budget | setup slack >= 0 | +1.945 ns |
-| hold at ff | >= 0 | +0.041 ns; tracking inputs +0.089 ns, outputs +0.245 ns |
-| touched instances | <= 1,500 | 54 (sign-off's count); the change sized 42 drivers and spliced 125 routed nets |
-| clock tree frozen | no cell changed, every sink within 10 ps | frozen check passes; largest change 8.0 ps in arrival (at `u_track_port.sample_data[11]`) and 0.9 ps in slew over 15,499 sinks (`make check-north-clock`) |
+| tracking inputs at ss, 65% budget | setup slack >= 0 | +1.343 ns (the change's own report) |
+| tracking outputs at ss, 65% budget | setup slack >= 0 | +2.215 ns |
+| hold at ff | >= 0 | +0.056 ns; tracking inputs +0.162 ns, outputs +0.213 ns |
+| touched instances | <= 1,500 | 53 (sign-off's count); the change sized 44 drivers and spliced 127 routed nets |
+| clock tree frozen | no cell changed, every sink within 10 ps | frozen check passes; largest change 2.8 ps in arrival (at `u_track_port.sample_data[11]`) and 0.7 ps in slew over 15,499 sinks (`make check-north-clock`) |
 | latency | unchanged, 8 edges | edge 8 in lane 0 and lane 31 on the revision's netlist |
 | equivalence | with the frozen RTL | equiv and rtl checks pass |
 | scan | all 16 chains | flushed on the revision's netlist |
-| power and static IR drop | <= 176.0 mW, <= 2% a rail | 175.8 mW and 0.046% over the record, 120.7 mW and 0.046% over the search (estimates); the goal of 176.0 mW checked in run north-goals |
+| power and static IR drop | <= 176.0 mW, <= 2% a rail | 175.7 mW and 0.046% over the record, 120.6 mW and 0.046% over the search (estimates); the goal of 176.0 mW checked in this run |
 | DRC, LVS, antennas, routing, electrical | clean | clean |
 
 ## Status
 
 Closed: the specification and interface document, the reference model and its cases, the full RTL
-at 32 lanes (frozen again at 4c1fe73 with the ring's clock gate), the self-checking bench (twelve
-runs, locked for release 1.2 and passing unchanged), constraints of both modes with `scan_en`
-timed in the shift mode, synthesis, the floorplan, placement with scan, the drawn clock tree of
-inverters, routing, the GDS, the north revision by a scripted change, the hand-off views of both
-revisions, power recovery to within the locked goal, the project's own checks and CI. The findings
-of the design reviews are in `doc/design_review.rst` with their results (R1 to R14, C1 to C4, D1
-to D4, E1 to E5, P1 to P4).
+at 32 lanes (frozen again at 581d7b2 with the abort fixes), the self-checking bench (twelve runs,
+with ABORT cases and the carrier case), the port checks and abort runs in the simulator, constraints
+of both modes with `scan_en` timed in the shift mode, synthesis, the floorplan, placement with
+scan, the drawn clock tree of inverters, routing, the GDS, the north revision by a scripted change,
+the hand-off views of both revisions, power within the locked goal, the project's own checks and
+CI. The findings of the design reviews are in `doc/design_review.rst` with their results (R1 to
+R14, C1 to C4, D1 to D4, E1 to E5, P1 to P4, F1 to F3).
 
 Open:
-- One mutant of 30 and four of the 20 in control logic survive, and need better tests. Bit 3 of
-  the E5b carrier phase stuck at 0 only shows at an exact table boundary. Bit 31 of the port's
-  sample count needs 2^31 samples. The other three (the constant that clears `u_fft.fill_valid`
-  at a search start, the reset of `u_realign.load_valid`, and `phase == WAIT` stuck at 1 in
-  `u_control.fill_start`) change nothing that any run sees at the ports. The bench is locked in
-  this release, so no test was added.
-- Power is 175.8 mW against the goal of 176.0 mW, and the plan's aim of 172 mW is not reached.
+- Three mutants of the 20 in control logic survive (run function-1.3), and no run of bounded
+  length shows them. The reset of `u_realign.load_valid` is proved equal at every port of the
+  units it reaches. Bit 31 of the port's sample count needs 2^31 accepted samples, at least
+  8.6e9 cycles, about 18 hours in the simulator. `phase == WAIT` stuck at 1 in
+  `u_control.fill_start` showed at the ports only through the stale end of arming that F1 fixed,
+  and its proof is undecided (PDR at frame 71 after 2,000 s). `make mutant-proofs` reruns the
+  proofs, and `runs/aborts.rst` gives the evidence.
+- Power is 175.7 mW against the goal of 176.0 mW, and the plan's aim of 172 mW is not reached.
   The SRAM port gates that would reach it are withdrawn until P1 and P2 are fixed.
-- An ABORT in the search phase leaves the bank and FFT-buffer selects high into the next record
-  (P3), and an ABORT while arming leaves the code unit counting, so that a START on the edge its
-  count ends, or the edge after, takes that end as its own. The port checks and the arming sweep
-  fail on both in the RTL of this release (`make bench-ports`), and the RTL change is pending.
-- 489 delay cells of the clock tree stand ahead of single gates, because no cell that may stand
+- The sign-off bench's twelve runs take about 46 s of cpu (48 to 55 s under load), over the
+  sign-off command's guideline of 40 s, which makes its gate-level and mutant runs slower.
+- The abort cases aim their commands with constants read from the RTL. The sign-off bench,
+  which sees only the ports, cannot see a missed aim or a held memory select. Only the runs with
+  the port checks (`make bench-ports`) confirm both.
+- 592 delay cells stand in the clock tree, 451 of them `clkbuf_2`, because no cell that may stand
   ahead of a drawn stage is shorter than 0.33 ns. Data-path downsizing was tried and not kept.
-- Sign-off's comparison of the RTL with the netlists passes, but rests 137 of its 47,121 compare
-  points (`u_fft.partial_i_high` and others) on 20,000 random cycles rather than a proof, as it
-  did for 133 points in release 1.1.
+- Sign-off's comparison of the RTL with the netlists passes, but proves the next state of 15,313
+  of the 15,479 registers and rests the other 166 (`u_combine.sum_i`, `u_fft.partial_i_high` and
+  others) on 64 random runs of 20,000 cycles rather than a proof (run release-base-1.3).
 
 ## Repository
 

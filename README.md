@@ -124,9 +124,9 @@ Open:
   The SRAM port gates that would reach it are withdrawn until P1 and P2 are fixed.
 - The sign-off bench's twelve runs take about 46 s of cpu (48 to 55 s under load), over the
   sign-off command's guideline of 40 s, which makes its gate-level and mutant runs slower.
-- CI passed at commit a973f5a (20 steps) in 41 minutes while the release sign-off ran beside it
-  on the same machine. Its time alone, against the aim of 20 minutes, was not measured for this
-  release.
+- CI takes 30.4 minutes alone (20 steps passed at commit b7810fe, on a fresh clone with an empty
+  HOME), over its aim of 20 minutes. The sign-off command's mutant check over the longer bench is
+  most of it.
 - The abort cases aim their commands with constants read from the RTL. The sign-off bench,
   which sees only the ports, cannot see a missed aim or a held memory select. Only the runs with
   the port checks (`make bench-ports`) confirm both.
